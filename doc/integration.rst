@@ -30,7 +30,8 @@ The table below is generated from the pin-order file by
 ``scripts/pin_table.py`` (``make pin-table``). A position is the pin's centre
 along its edge, measured from the west edge for north and south pins and from
 the south edge for west pins. A bus starts with bit 0 at the first position.
-Each pin is 0.048 um wide and reaches 0.48 um into the block. West pins sit on
+Each M4 and M5 pin is 0.024 um wide (one minimum width), each M6 pin
+0.048 um, and every pin reaches 0.48 um into the block. West pins sit on
 the nearest M4 track, so their steps differ by up to one track.
 
 .. pin table begin

@@ -38,11 +38,13 @@ foreach entry $macro_clock_pins {
 }
 puts "detached [llength $macro_clock_pins] macro clock pins"
 
-# LVT tree buffers; the wire estimate for clock nets is M5's (flow/common.tcl). Clusters of up to
-# 32 flops within 80 um on BUFx24 leaves save a level against the default clusters of 10.
+# LVT tree buffers; the wire estimate for clock nets is M5's (flow/common.tcl). BUFx24 leaves
+# carry clusters of up to 24 flops within 50 um. The global router keeps a clock net on M4 and
+# above only while it drives no register, so a leaf is routed on M2 and M3 like a signal: leaves
+# of 32 flops within 80 um came to 170 um of wire there, with up to 99 ps of slew at TT (run 009).
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 32 -sink_clustering_max_diameter 80 -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 -repair_clock_nets
 
 # The latency balancer pads the free tree and some gates with two or three buffers each, and
 # overshoots: the padded operand-buffer gates ended up 30 ps later than the other gated trees.
@@ -55,6 +57,52 @@ if {[llength $delay_buffers]} {
   remove_buffers {*}$delay_buffers
 }
 puts "removed [llength $delay_buffers] delay buffers"
+
+# A delay buffer that fed registers from a trunk net leaves them on the trunk once removed. The
+# trunk then counts as a leaf, the global router takes it down to M2 and M3, and the leaves below
+# it see the slow edge: one register on a level-3 net gave 217 ps of slew at 13 leaf buffers and
+# 190 ps at the register (run 009). Such registers get a buffer of their own.
+proc is_register_clock {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  expr {[[$iterm getMTerm] getName] eq "CLK" && ([string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master])}
+}
+set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[is_register_clock $iterm]} {
+      lappend registers $iterm
+    } elseif {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      incr buffers
+    }
+  }
+  if {$buffers == 0 || [llength $registers] == 0} continue
+  set x 0
+  set y 0
+  foreach iterm $registers {
+    set location [[$iterm getInst] getLocation]
+    incr x [lindex $location 0]
+    incr y [lindex $location 1]
+  }
+  set buffer [odb::dbInst_create $block $split_master clkbuf_split_$split]
+  $buffer setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block clknet_split_$split]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  puts [format "%s: %d registers beside %d clock buffers moved to clkbuf_split_%d" [$net getName] [llength $registers] $buffers $split]
+  incr split
+}
+puts "$split trunk nets split"
 
 # The port's driver (a BUFx2 of the neighbouring copy) took 70 ps into the long wire to the root.
 # A BUFx24 at the pin gives it one short load. It goes in after the tree, because the tree

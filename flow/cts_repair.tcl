@@ -11,7 +11,10 @@ report_worst_slack -min -digits 1
 repair_design -slew_margin 10 -cap_margin 10
 
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+# Hold at FF read 17 ps worse at sign-off than at global route, on input paths into the results
+# chain (run 009: +10.0 ps in the flow, -6.9 ps at sign-off). A margin of 20 ps ended a trial
+# global route at +18.1 ps, so 25 ps are asked for.
+repair_timing -hold -hold_margin 25 -allow_setup_violations
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 detailed_placement
 check_placement -verbose

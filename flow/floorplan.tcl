@@ -59,10 +59,14 @@ set pins [split [string trim [read $channel]] "\n"]
 close $channel
 foreach line [lrange $pins 1 end] {
   lassign [split $line "\t"] name edge layer position
+  # M4 and M5 pins are one minimum width (0.024 um) across. The layout rules M4.W.3 and M5.W.3
+  # bar a width of an even multiple of the minimum: 16 west M4 pins of 0.048 um failed (run 009).
+  # The clock and reset pins on M6 keep 0.048 um, 1.5 times M6's minimum.
+  set across [expr {$layer eq "M6" ? 0.048 : 0.024}]
   switch $edge {
-    north { set location [list $position $height]; set size {0.048 0.48} }
-    south { set location [list $position 0]; set size {0.048 0.48} }
-    west { set location [list 0 $position]; set size {0.48 0.048} }
+    north { set location [list $position $height]; set size [list $across 0.48] }
+    south { set location [list $position 0]; set size [list $across 0.48] }
+    west { set location [list 0 $position]; set size [list 0.48 $across] }
   }
   place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
 }

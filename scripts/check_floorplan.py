@@ -54,7 +54,10 @@ notch_blockage = [box for box in blockages if box.xMax() == width and box.yMin()
 if notch_blockage:
     notch = odb.Rect(notch_blockage[0].xMin(), 0, width, notch_blockage[0].yMax())
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+# Fill counts as free area: on the final database the rows are full of it, and with it counted the
+# utilization read 0.949 (the first make signoff from a clean checkout).
+cells = [inst for inst in block.getInsts()
+         if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER"]
 flops = [inst for inst in cells if inst.getMaster().getName().startswith("SDFH")]
 
 # planted faults

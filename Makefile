@@ -98,10 +98,11 @@ $(B)/7_route.odb: $(B)/keys/route
 	$(OPENROAD) -log $(B)/logs/7_2_route.log flow/detail_route.tcl
 
 eco: $(B)/8_eco.odb
-$(B)/keys/eco: $(B)/7_route.odb flow/common.tcl flow/eco.tcl flow/config.mk $(SDC_FILES) FORCE
+$(B)/keys/eco: $(B)/7_route.odb flow/common.tcl flow/eco.tcl flow/eco_apply.tcl flow/config.mk $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/8_eco.odb: $(B)/keys/eco
 	$(OPENROAD) -log $(B)/logs/8_eco.log flow/eco.tcl
+	$(OPENROAD) -log $(B)/logs/8_eco_apply.log flow/eco_apply.tcl
 
 FINAL_VIEWS = $(B)/9_final.def $(B)/9_final.v $(B)/9_final.sdc $(B)/9_final.spef
 final: $(B)/9_final.odb $(FINAL_VIEWS)

@@ -38,12 +38,14 @@ foreach entry $macro_clock_pins {
 }
 puts "detached [llength $macro_clock_pins] macro clock pins"
 
-# LVT tree buffers; the wire estimate for clock nets is M5's (flow/common.tcl). BUFx24 leaves
-# carry clusters of up to 24 flops within 50 um. The global router keeps a clock net on M4 and
-# above only while it drives no register, so a leaf is routed on M2 and M3 like a signal: leaves
-# of 32 flops within 80 um came to 170 um of wire there, with up to 99 ps of slew at TT (run 009).
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+# SLVT tree buffers, here and for the pin, SRAM and split buffers below: with LVT ones the
+# registers' insertion at SS was 352.9 ps against 350 (run 011), eight buffer stages deep. The
+# wire estimate for clock nets is M5's (flow/common.tcl). BUFx24 leaves carry clusters of up to
+# 24 flops within 50 um. The global router keeps a clock net on M4 and above only while it drives
+# no register, so a leaf is routed on M2 and M3 like a signal: leaves of 32 flops within 80 um
+# came to 170 um of wire there, with up to 99 ps of slew at TT (run 009).
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 -repair_clock_nets
 
 # The latency balancer pads the free tree and some gates with two or three buffers each, and
@@ -66,7 +68,7 @@ proc is_register_clock {iterm} {
   set master [[[$iterm getInst] getMaster] getName]
   expr {[[$iterm getMTerm] getName] eq "CLK" && ([string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master])}
 }
-set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
@@ -110,7 +112,7 @@ puts "$split trunk nets split"
 set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
 set pin_box [$clock_pin getBBox]
 set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-insert_buffer -net core_clk -buffer_cell BUFx24_ASAP7_75t_L -location [list 1.5 $pin_y] -buffer_name clkentry_core_clk
+insert_buffer -net core_clk -buffer_cell BUFx24_ASAP7_75t_SL -location [list 1.5 $pin_y] -buffer_name clkentry_core_clk
 
 # Each SRAM gets a BUFx24 of its own beside its clock pins, fed from the net above the leaf of its
 # own gated tree nearest to it. Its 25 fF pins (50 fF on a register file) straight on a leaf made
@@ -143,7 +145,7 @@ foreach entry $macro_clock_pins {
   lassign $entry iterm gated_net
   dict lappend macro_pins [[$iterm getInst] getName] $entry
 }
-set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set index 0
 dict for {name entries} $macro_pins {
   lassign [lindex $entries 0] iterm gated_net

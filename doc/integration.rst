@@ -240,6 +240,11 @@ ports 4.0 ns on ``ring_clk``. Each port is registered next to its pin, so two
 abutting copies meet the 941 ps period with the chip's clock arriving at both
 with the same latency. The chip's clock tree should deliver ``core_clk`` to
 the four copies with a skew small enough to keep the 8 ps of hold uncertainty.
+In run 012 the block's own insertion from the ``core_clk`` pin to its
+registers was 279.8 ps on average and 312.5 ps at most at SS, 223.1 and
+250.1 ps at TT, and 194.4 and 218.0 ps at FF (``make clock-report
+STAGE=9_final``); ``ring_clk`` reached its registers in 151.5, 113.7 and
+94.8 ps on average.
 
 The timing broadcast takes exactly three core cycles through each copy, so
 copy k sees a command 3k cycles after copy 0. The results chain adds two
@@ -265,7 +270,8 @@ the block's supply pins on M7. The chip's M8 straps are assumed horizontal,
 M7 stripes of the same net where they cross. The static drop analysis of the
 block feeds each net only at those crossings. The requirements give the block
 2% of the supply, and the chip's own drop in M8 and M9 adds to it, so the
-chip's grid needs its own share of the budget.
+chip's grid needs its own share of the budget. Fed that way, the block's own
+drop in run 012 was 1.27% (8.88 mV) on VDD at 43.6 mW at TT.
 
 The memory power in every analysis is the specification's estimate: 4 mW for
 each 2048 x 39 RAM and 1.5 mW for each 64 x 64 register file.
@@ -366,8 +372,8 @@ on the pin, and OpenSTA adds the pin's own capacitance to the chip's load when
 it reads it. Clock to output is the late arrival at the model's corner, so it
 is optimistic for hold at the neighbouring copy by the spread between the
 block's early and late paths. That spread is largest on ``result_out_valid``
-and ``result_in_ready``, which the synchronized core reset gates: 171 ps at
-SS and 115 ps at FF in the final layout. Each clock pin carries the block's insertion
+and ``result_in_ready``, which the synchronized core reset gates: up to
+207.0 ps at SS on ``result_in_ready`` in the final layout of run 012. Each clock pin carries the block's insertion
 delay as clock tree path arcs. With an ideal clock, OpenSTA subtracts that
 delay from every clock-to-output arc, so the chip should time the views with
 propagated clocks.
@@ -375,7 +381,7 @@ propagated clocks.
 Rebuilding and checking
 -----------------------
 
-We rebuild the views with ``make views``. It reads
+``make views`` rebuilds the views. It reads
 ``build/flow/9_final.odb`` with the GDS, netlist, SPEF and SDC written beside
 it, and remakes only what is older than its inputs. The final files are
 targets of the flow, so a change upstream runs the flow again first. To take
@@ -414,14 +420,14 @@ as in the models, and the derated figures are written beside it. The gap
 between the two is what on-chip variation adds inside the block. The chip's
 cell derate on a model's clock-to-output arc covers that gap, but setup and
 hold constraints are not derated, so a chip timed with the views misses up to
-33 ps of setup and 28 ps of hold margin at SS.
+31.5 ps of setup and 22.9 ps of hold margin at SS (run 012).
 
 The utilization band starts under 53% because the outline is rounded up from
 the synthesized area. Scan flops, taps, port buffers, repair and the clock
 tree only add area afterwards. Fill and decap cells are not counted.
 
-The checks were run on the final database of the routed block, with the
-views built from it.
+The checks were run by ``make signoff`` in run 012 on the final database of
+the routed block, with the views built from it.
 
 .. list-table::
    :header-rows: 1
@@ -430,11 +436,11 @@ views built from it.
      - result
      - planted faults
    * - ``make check-lef``
-     - pass, 260 pins, 94 twins, 166 routing obstructions read back
+     - pass, 260 pins and 352 routing obstructions read back
      - 5 of 5 fail
    * - ``make check-views``
-     - pass, 808 arcs at each of SS, TT and FF, none more than 0.9 ps off
+     - pass, 808 arcs at each of SS, TT and FF
      - 6 of 6 fail
    * - ``make check-utilization``
-     - pass, 55.2% (cells 9,571 um2 and macros 11,331 um2 over 37,858 um2)
+     - pass, 56.95% (cells alone 27.02%) over the L of 37,858 um2
      - 2 of 2 fail

@@ -16,7 +16,7 @@ by repair_design, against a 423 ps input budget at the core period. With test mo
 reset pins reach the handshake outputs through the reset bypass mux, and a one-period bound from
 the pin can never be met to a port that has 4.0 ns of external delay.
 
-We now read ``constraints/func.sdc`` exactly as sign-off does (scan enable and test mode at 0).
+The flow now reads ``constraints/func.sdc`` exactly as sign-off does (scan enable and test mode at 0).
 Shift paths still get hold repair, because the SI hold check does not depend on SE. In shift
 mode the reset pins are timed as tester inputs of their own domain instead of by the one-period
 bound. After that, with MAC_UNITS = 5, placement reached -66.9 ps with one failing endpoint,

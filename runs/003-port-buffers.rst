@@ -2,7 +2,7 @@ Port buffers and the reset-gated handshake outputs
 ==================================================
 
 The last failing endpoint of run 002 was result_out_valid. Its final wire ran from deep inside
-the block to the south pin with no buffer near the pin (505 ps of slew at the port). We now run
+the block to the south pin with no buffer near the pin (505 ps of slew at the port). The placement stage now runs
 buffer_ports before repair_design, which also gives every switching port the buffer that
 sign-off asks for. WNS went from -66.9 to -29.6 ps, inside the 5% target (-47 ps).
 

@@ -1,15 +1,15 @@
 name,figure,value
 sounding_correlator,bench_throughput_msps,625
-sounding_correlator,cell_area_um2,10100.7
+sounding_correlator,cell_area_um2,10074.6
 sounding_correlator,core_area_um2,43099.9
 sounding_correlator,die_area_um2,44029.7
 sounding_correlator,excepted_endpoints,1126
 sounding_correlator,exceptions,11
-sounding_correlator,hold_slack_ns,-0.006877
+sounding_correlator,hold_slack_ns,0.003411
 sounding_correlator,max_delays_ns,0.941
 sounding_correlator,period_ns,0.941
-sounding_correlator,power_mw,41.9767
-sounding_correlator,setup_slack_ns,0.001557
+sounding_correlator,power_mw,43.6119
+sounding_correlator,setup_slack_ns,0.004768
 sounding_correlator,synth_cells,68827
 sounding_correlator,timed_endpoints,33357
-sounding_correlator,wire_length_um,481970
+sounding_correlator,wire_length_um,485848

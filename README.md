@@ -27,7 +27,9 @@ Figures come from run 012: `make signoff` on a fresh clone of commit c8d72db
 with an empty build folder (synthesis to GDS, the views, the sign-off command
 with `--record` and the project checks, 87 minutes on 8 threads; run record
 `runs/012-signoff-open.rst`, figures in `runs/signoff.csv`). The commits after
-c8d72db change only documents and run records. Verdict: SIGNOFF OPEN, 26
+c8d72db change only documents, run records, the recorded figures and the
+pending list, from which the run's clock-insertion row, then passing, was
+removed. Verdict: SIGNOFF OPEN, 26
 checks passed, goals open, nothing failed; every project check passed.
 
 | target (the specification's) | measured | run | met |

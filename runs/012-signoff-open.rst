@@ -33,7 +33,9 @@ grt        +13.3       +19.8      77,012  overflow 0 (19.4% used); 261 hold buff
 eco        +4.8        +3.4       --      extracted; 1 swap
 =========  ==========  =========  ======  ====================================
 
-Global-route usage by layer: M2 30.1%, M3 46.0%, M4 6.2%, M5 15.8%, M6 3.5%, M7 3.6%.
+Global-route usage by layer: M2 30.1%, M3 46.0%, M4 6.2%, M5 15.8%, M6 3.5%, M7 3.6%. No
+tile overflowed on any layer, before or after the repair, so the router wrote no congestion
+report (``-congestion_report_file`` is written only for overflow).
 Design area at the final stage 21,559 um2 (standard cells, taps and SRAMs); 56.95% of the L
 (``make check-utilization``).
 
@@ -62,5 +64,22 @@ coverage                       100% of lines, 99.4% of branches
 Clock insertion (project check, ``make clock-report STAGE=9_final``), registers of core_clk:
 312.5 ps at SS, 250.1 at TT, 218.0 at FF (352.9, 274.9 and 230.8 in run 011 with LVT buffers).
 SRAM clock pins 304.2 / 243.5 / 212.4 ps. Skew at the registers 82.7 ps at SS.
+
+Before and after
+----------------
+
+=============================  ===============  ===============  ===============
+sign-off item                  run 009          run 011          run 012
+=============================  ===============  ===============  ===============
+verdict                        FAIL, 23 passed  FAIL, 22 passed  OPEN, 26 passed
+setup, func SS                 +1.6 ps          -4.7 ps          +4.8 ps
+hold, FF                       -6.9 ps          +0.7 ps          +3.4 ps
+clock slew, TT                 189.6 ps         pass             41.6 ps
+port skew, FF                  50.0 ps          pass             30.5 ps
+SE pin slew                    294.7 ns         pass             pass
+data slew, SS                  pass             333.9 ps         318 ps
+DRC M4.W.3                     16               0                0
+insertion, SS (project)        366.1 ps         352.9 ps         312.5 ps
+=============================  ===============  ===============  ===============
 
 The picture is ``runs/012-9_final.png``.

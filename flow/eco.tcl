@@ -2,14 +2,26 @@
 #
 # An LVT cell and its SLVT twin share one footprint and one set of pin shapes, so swapping one for
 # the other needs no new placement or routing: the routed wires stay as they are, and so do the
-# extracted parasitics. This stage picks the swaps against the routed database's own extraction
+# extracted parasitics. (A hold buffer needs routing. On this block the router's incremental run
+# worked across the whole die and stopped three times with DRT-1231 on pins of nets that the ECO
+# had not touched, ten to fifteen minutes in each time (run record 013); a full reroute would
+# time hold on new wires.) This stage picks the swaps against the routed database's own extraction
 # and writes them to $build/8_eco_swaps.tsv; flow/eco_apply.tcl applies them to the routed database
 # itself, because extraction drops the router's patches from the database in this session.
 #
-# Setup at SS: every LVT cell on a path with less than the margin is swapped, path by path from
-# the worst. Slew: the driver of each net over its limit at SS is swapped. A swap that takes hold
-# at FF below the hold margin is undone. An incremental router round (ECO_REPAIR=1, which
-# inserted buffers) routed every net again and stopped with DRT-0206 (run record 008); it is gone.
+# Setup at SS: every LVT cell on a path with less than the setup margin is swapped, path by path
+# from the worst. A swap that takes hold at FF below the lower of its value before the ECO and the
+# hold margin is undone. Slew: the driver of each net over its limit at SS is swapped.
+#
+# Hold at FF: the block is timed alone here, and a chip that times it flat reads hold inside it
+# some picoseconds worse, so the block keeps a hold margin of its own. For each endpoint under it,
+# the launch and capture clock paths are traced back to their common buffer; a launch-side SLVT
+# clock cell becomes LVT (a later launch) and a capture-side LVT one becomes SLVT (an earlier
+# capture), nearest the registers first. Such a swap moves every register below that cell, so it
+# is kept only if the worst hold at FF rises and neither setup at SS nor hold at SS falls below
+# the lower of its value before the swap and its margin. An incremental router round
+# (ECO_REPAIR=1, which inserted buffers) routed every net again and stopped with DRT-0206 (run
+# record 008).
 source flow/common.tcl
 load_stage $build/7_route.odb
 set_propagated_clock [all_clocks]
@@ -22,12 +34,14 @@ foreach corner $corners {
 }
 
 # margins in ps
-set setup_margin 2.0
-set hold_margin 1.0
+set setup_margin 10.0
+set hold_margin 10.0
 set max_rounds 20
+set hold_rounds 10
 
 proc setup_slack {} { sta::worst_slack -corner ss -max }
 proc hold_slack {} { sta::worst_slack -corner ff -min }
+proc slow_hold_slack {} { sta::worst_slack -corner ss -min }
 
 proc slvt_twin {inst} {
   set master [get_property $inst ref_name]
@@ -38,9 +52,24 @@ proc slvt_twin {inst} {
   return [lindex $cells 0]
 }
 
+# the same cell in the other flavour: L to SL, or SL to L
+proc flavour_twin {inst} {
+  set master [get_property $inst ref_name]
+  if {[string match *_ASAP7_75t_SL $master]} {
+    set twin [string range $master 0 end-2]L
+  } elseif {[string match *_ASAP7_75t_L $master]} {
+    set twin [string range $master 0 end-1]SL
+  } else {
+    return ""
+  }
+  set cells [get_lib_cells -quiet */$twin]
+  if {![llength $cells]} { return "" }
+  return [lindex $cells 0]
+}
+
 set swaps {}
-proc swap {inst} {
-  set twin [slvt_twin $inst]
+proc swap {inst {twin ""}} {
+  if {$twin eq ""} { set twin [slvt_twin $inst] }
   if {$twin eq ""} { return 0 }
   set from [get_property $inst ref_name]
   replace_cell $inst $twin
@@ -91,6 +120,107 @@ for {set round 0} {$round < $max_rounds && [setup_slack] < $setup_margin} {incr 
   if {!$changed} break
 }
 
+# hold: clock-side swaps for each endpoint under the margin
+# The clock cells from a register's clock pin up to the port, leaf first. The tree holds buffers
+# and clock gates (ICG, clock on CLK). Pins are found by their cell, not by name patterns, since
+# the names hold brackets.
+proc cell_pin {cell port} {
+  foreach pin [get_pins -of_objects $cell] {
+    set name [get_full_name $pin]
+    if {[string range $name [expr {[string last / $name] + 1}] end] eq $port} { return $pin }
+  }
+  return ""
+}
+proc clock_cells {clock_pin} {
+  set cells {}
+  set pin $clock_pin
+  while {1} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $drivers]} break
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    lappend cells $cell
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      set pin [cell_pin $cell CLK]
+    } elseif {[string match BUF* $master]} {
+      set pin [cell_pin $cell A]
+    } else {
+      error "eco: clock cell [get_full_name $cell] is a $master"
+    }
+  }
+  return $cells
+}
+proc register_clock_pin {data_pin} {
+  set cell [get_cells -of_objects $data_pin]
+  foreach port {CLK clk} {
+    set pin [cell_pin $cell $port]
+    if {$pin ne ""} { return $pin }
+  }
+  return ""
+}
+
+set hold_swaps 0
+set tried {}
+for {set round 0} {$round < $hold_rounds && [hold_slack] < $hold_margin} {incr round} {
+  set ends [find_timing_paths -path_delay min -corner ff -group_path_count 10 -endpoint_path_count 1 \
+    -slack_max $hold_margin -sort_by_slack]
+  # Candidates first: a swap changes the timing graph under the path objects.
+  set candidates {}
+  foreach end $ends {
+    set start_pin [get_property $end startpoint]
+    set end_pin [get_property $end endpoint]
+    if {[llength [get_ports -quiet [get_full_name $start_pin]]] || [llength [get_ports -quiet [get_full_name $end_pin]]]} continue
+    set launch_pin [register_clock_pin $start_pin]
+    set capture_pin [register_clock_pin $end_pin]
+    if {$launch_pin eq "" || $capture_pin eq ""} continue
+    set launch [clock_cells $launch_pin]
+    set capture [clock_cells $capture_pin]
+    set launch_names [lmap cell $launch {get_full_name $cell}]
+    set capture_names [lmap cell $capture {get_full_name $cell}]
+    set depth 0
+    foreach cell $launch {
+      if {[lsearch -exact $capture_names [get_full_name $cell]] < 0 && [string match *_ASAP7_75t_SL [get_property $cell ref_name]]} {
+        lappend candidates [list $depth $cell]
+      }
+      incr depth
+    }
+    set depth 0
+    foreach cell $capture {
+      if {[lsearch -exact $launch_names [get_full_name $cell]] < 0 && [string match *_ASAP7_75t_L [get_property $cell ref_name]]} {
+        lappend candidates [list $depth $cell]
+      }
+      incr depth
+    }
+  }
+  # nearest the registers first, on either side (lsort keeps the order of equals): a cell moves
+  # fewer registers the lower it is
+  set candidates [lmap entry [lsort -integer -index 0 $candidates] {lindex $entry 1}]
+  set kept 0
+  foreach inst $candidates {
+    set name [get_full_name $inst]
+    if {[lsearch -exact $tried $name] >= 0} continue
+    lappend tried $name
+    set twin [flavour_twin $inst]
+    if {$twin eq ""} continue
+    set hold_now [hold_slack]
+    set setup_floor [expr {min([setup_slack], $setup_margin)}]
+    set slow_floor [expr {min([slow_hold_slack], $hold_margin)}]
+    swap $inst $twin
+    if {[hold_slack] <= $hold_now || [setup_slack] < $setup_floor || [slow_hold_slack] < $slow_floor} {
+      undo 1
+      continue
+    }
+    incr kept
+    puts [format "hold: %s to %s, hold %.1f -> %.1f ps at FF, setup %.1f ps at SS" $name [get_name $twin] \
+      $hold_now [hold_slack] [setup_slack]]
+    # The worst endpoint may have changed: trace again.
+    break
+  }
+  incr hold_swaps $kept
+  if {!$kept} break
+}
+puts [format "hold: %d clock-side swaps, hold %.1f ps at FF" $hold_swaps [hold_slack]]
+
 # slew: drivers of nets over their limit at SS
 set slew_swaps 0
 with_output_to_variable slew_report { report_check_types -max_slew -violators -corner ss }
@@ -111,6 +241,6 @@ foreach entry $swaps {
   puts $channel [join [list [[sta::sta_to_db_inst $inst] getName] $from $to] "\t"]
 }
 close $channel
-puts [format "eco: %d swaps; setup %.1f -> %.1f ps at SS, hold %.1f -> %.1f ps at FF" \
-  [llength $swaps] $setup_before [setup_slack] $hold_before [hold_slack]]
+puts [format "eco: %d swaps (%d for hold); setup %.1f -> %.1f ps at SS, hold %.1f -> %.1f ps at FF" \
+  [llength $swaps] $hold_swaps $setup_before [setup_slack] $hold_before [hold_slack]]
 report_check_types -max_slew -violators -corner ss

@@ -240,11 +240,23 @@ ports 4.0 ns on ``ring_clk``. Each port is registered next to its pin, so two
 abutting copies meet the 941 ps period with the chip's clock arriving at both
 with the same latency. The chip's clock tree should deliver ``core_clk`` to
 the four copies with a skew small enough to keep the 8 ps of hold uncertainty.
-In run 012 the block's own insertion from the ``core_clk`` pin to its
-registers was 279.8 ps on average and 312.5 ps at most at SS, 223.1 and
-250.1 ps at TT, and 194.4 and 218.0 ps at FF (``make clock-report
+In run 013 the block's own insertion from the ``core_clk`` pin to its
+registers was 280.9 ps on average and 312.5 ps at most at SS, 223.7 and
+250.1 ps at TT, and 194.7 and 218.7 ps at FF (``make clock-report
 STAGE=9_final``); ``ring_clk`` reached its registers in 151.5, 113.7 and
 94.8 ps on average.
+
+The block keeps a timing margin of its own for the chip's flat run: the ECO
+stage on the routed block asks for 10 ps of setup at SS and 10 ps of hold at
+FF, by threshold-voltage swaps only (no wire moves). A flat run times a copy
+with the chip's clock, its neighbours' loads and its own wires together, and
+can read hold inside a copy a few picoseconds worse than the block alone; this
+project has no chip-level run, so that loss is not measured here. In run 013
+sign-off read +15.1 ps of setup at SS and +9.7 ps of hold at FF, the latter on
+input-port paths (``sc_index``, ``sc_q``) whose budget counts from the mean
+clock arrival. Between the block's own registers the worst hold at FF was
++11.8 ps (the flow's STA with the FF corner alone on the final SPEF, from
+``u_channel_accumulator.written[173]`` to a scan input in operand slot 0).
 
 The timing broadcast takes exactly three core cycles through each copy, so
 copy k sees a command 3k cycles after copy 0. The results chain adds two
@@ -271,7 +283,8 @@ M7 stripes of the same net where they cross. The static drop analysis of the
 block feeds each net only at those crossings. The requirements give the block
 2% of the supply, and the chip's own drop in M8 and M9 adds to it, so the
 chip's grid needs its own share of the budget. Fed that way, the block's own
-drop in run 012 was 1.27% (8.88 mV) on VDD at 43.6 mW at TT.
+drop in run 013 was 1.27% (8.88 mV) on VDD and 1.41% (9.88 mV) on VSS at
+43.6 mW at TT.
 
 The memory power in every analysis is the specification's estimate: 4 mW for
 each 2048 x 39 RAM and 1.5 mW for each 64 x 64 register file.
@@ -420,13 +433,13 @@ as in the models, and the derated figures are written beside it. The gap
 between the two is what on-chip variation adds inside the block. The chip's
 cell derate on a model's clock-to-output arc covers that gap, but setup and
 hold constraints are not derated, so a chip timed with the views misses up to
-31.5 ps of setup and 22.9 ps of hold margin at SS (run 012).
+31.5 ps of setup and 22.9 ps of hold margin at SS (runs 012 and 013).
 
 The utilization band starts under 53% because the outline is rounded up from
 the synthesized area. Scan flops, taps, port buffers, repair and the clock
 tree only add area afterwards. Fill and decap cells are not counted.
 
-The checks were run by ``make signoff`` in run 012 on the final database of
+The checks were run by ``make signoff`` in run 013 on the final database of
 the routed block, with the views built from it.
 
 .. list-table::

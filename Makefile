@@ -139,7 +139,7 @@ check-floorplan: $(B)/4_gplace.odb
 	$(ODB_PYTHON) scripts/check_floorplan.py $(B)/4_gplace.odb --outline $(B)/reports/outline.txt
 
 # The floorplan check must fail on each planted fault.
-FAULTS = notch_cell pin_twin strip_orient chain_link plain_flop
+FAULTS = notch_cell pin_twin strip_orient chain_link plain_flop outline_shift
 check-floorplan-faults: $(B)/4_gplace.odb
 	@for fault in $(FAULTS); do \
 	  if $(ODB_PYTHON) scripts/check_floorplan.py $(B)/4_gplace.odb --damage $$fault > $(B)/logs/fault_$$fault.log 2>&1; \

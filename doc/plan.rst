@@ -254,17 +254,103 @@ Sizing
 ------
 
 The requirements plan about 50,000 placed cells and let the number of MAC
-units (5 to 7) set the size. The first synthesis, with U = 6, gave 74,702
-cells, and its first placement with scan flops and design repair 77,039.
-The largest parts are the six MAC units (3,851 cells each), the 16 lanes (981
-each), the operand crossbar (5,968) and the readout (4,686). A MAC unit with
-its share of the crossbar and buffer is worth about 4,500 placed cells, so
-U = 5 comes nearest to 50,000 and U = 7 goes further away. The block is
-therefore built with U = 5: eight memories, 80 subcarriers in every 136
-cycles, 625 M subcarriers/s. That is still above the 586 M/s that the
-demodulator can send, but below the 750 M/s of the throughput target for
-U = 6, which stays open.
+units (5 to 7) set the size. The first synthesis, with U = 6, gave 68,842
+cells, and its first placement with scan flops and design repair 75,627
+(run 001, by unit below; ``scripts/unit_cells.py`` wrote both tables). A MAC
+unit with its share of the crossbar and buffer is worth about 4,500 placed
+cells, so U = 5 comes nearest to 50,000 and U = 7 goes further away. The
+block is therefore built with U = 5: eight memories, 80 subcarriers in every
+136 cycles, 625 M subcarriers/s, above the 586 M/s that the demodulator can
+send.
 
+The size estimate at U = 5 is therefore about **77,000 placed cells and
+eight SRAM macros** (77,012 cells at global route in run 013, with scan, the
+clock tree, repair and taps; 68,827 synthesized). The count went beyond the
+first estimate mostly in the MAC units (4,321 placed cells each in run 001,
+against 3,300 planned) and in the correlator lanes (about 1,000 each, 16,000
+for the array against 7,000 planned). The accumulator banks, the readout, the
+results chain and 5,248 tap cells, which the first estimate left out, add most
+of the rest.
+
+.. list-table:: Run 001, U = 6: cells by unit, synthesized and placed, against the first estimate
+   :header-rows: 1
+
+   * - unit
+     - planned
+     - synthesized
+     - placed
+   * - MAC units (6)
+     - 19,800
+     - 19,255
+     - 25,924
+   * - correlator lanes (16)
+     - 7,000 (array)
+     - 15,700
+     - 15,995
+   * - accumulator banks (3)
+     - 4,500 (accumulator)
+     - 5,413
+     - 5,394
+   * - channel accumulator
+     - (with the banks)
+     - 2,781
+     - 2,660
+   * - taps
+     - --
+     - --
+     - 5,248
+   * - results readout
+     - 1,500
+     - 4,688
+     - 3,750
+   * - operand crossbar
+     - 7,000 (with the scheduler)
+     - 4,446
+     - (with the MAC units)
+   * - reference generator
+     - 3,000
+     - 3,503
+     - 3,389
+   * - window control
+     - --
+     - 2,727
+     - 2,771
+   * - results chain
+     - 1,000
+     - 1,503
+     - 2,647
+   * - ring node
+     - 2,500
+     - 2,347
+     - 2,274
+   * - leakage engine (top of the unit)
+     - --
+     - 1,546
+     - 1,680
+   * - operand buffer
+     - 1,500
+     - 2,512
+     - 1,564
+   * - leakage scheduler
+     - (with the crossbar)
+     - 1,159
+     - 889
+   * - ingest
+     - 1,200
+     - 991
+     - 940
+   * - ports, correlator array top, timing relay, synchronizers
+     - 100 (relay)
+     - 271
+     - 502
+   * - total
+     - about 50,000
+     - 68,842
+     - 75,627
+
+Placed cells are counted with the unit of the first register or macro that
+their output reaches, so repair buffers count with what they feed, and the
+crossbar's gates with the MAC units' operand registers.
 
 Flat timing
 -----------

@@ -33,8 +33,18 @@ export TIEHI := TIEHIx1_ASAP7_75t_L H
 export TIELO := TIELOx1_ASAP7_75t_L L
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
-# floorplan
+# floorplan: the outline frozen with the RTL, in um. The die is the L's bounding box; the core
+# is inset by 4 rows on every side; the notch runs from (NOTCH_X_UM, 0) to the south-east corner
+# up to NOTCH_Y_UM, on the site and row grid. At the freeze these numbers gave the synthesized
+# netlist and its macros 53% of the L, the specification's starting utilization; the floorplan
+# stage reports that figure again for each synthesis (reports/outline.txt) and no longer derives
+# the outline from it.
 export UTILIZATION := 0.53
+export DIE_WIDTH_UM := 163.728
+export DIE_HEIGHT_UM := 268.920
+export CORE_INSET_UM := 1.08
+export NOTCH_X_UM := 98.226
+export NOTCH_Y_UM := 94.230
 export SITE := asap7sc7p5t
 export TAP_CELL := TAPCELL_ASAP7_75t_L
 

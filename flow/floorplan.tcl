@@ -11,7 +11,15 @@ read_constraints
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 
-# outline from the synthesized area
+# The outline is frozen with the RTL (flow/config.mk): fixed numbers, so that a new synthesis
+# cannot move it. The starting utilization, the synthesized cells and macros over the L, is
+# reported for each synthesis; the floorplan check holds it near the specification's 53%.
+set width $::env(DIE_WIDTH_UM)
+set height $::env(DIE_HEIGHT_UM)
+set margin $::env(CORE_INSET_UM)
+set notch_area [expr {($width - $::env(NOTCH_X_UM)) * $::env(NOTCH_Y_UM)}]
+set l_area [expr {$width * $height - $notch_area}]
+
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -25,28 +33,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The L is the bounding box less the notch (40% of the width by 35% of the height), so it keeps
-# 86% of the box. The box keeps the plan's 262 by 160 proportion. Sizes are rounded up to 0.432 um
-# across (site and M5 pitch) and 1.08 um up (four rows).
-set utilization $::env(UTILIZATION)
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-set box_area [expr {$l_area / (1.0 - 0.40 * 0.35)}]
-set aspect [expr {262.0 / 160.0}]
-set width [expr {0.432 * ceil(sqrt($box_area / $aspect) / 0.432)}]
-set height [expr {1.08 * ceil($width * $aspect / 1.08)}]
-
 set channel [open $build/reports/outline.txt w]
 puts $channel [format "cell_area_um2 %.1f" $cell_area]
 puts $channel [format "macro_area_um2 %.1f" $macro_area]
-puts $channel [format "utilization %.3f" $utilization]
-puts $channel [format "l_area_um2 %.1f" $l_area]
-puts $channel [format "box_area_um2 %.1f" $box_area]
 puts $channel [format "width_um %.3f" $width]
 puts $channel [format "height_um %.3f" $height]
+puts $channel [format "notch_x_um %.3f" $::env(NOTCH_X_UM)]
+puts $channel [format "notch_y_um %.3f" $::env(NOTCH_Y_UM)]
+puts $channel [format "l_area_um2 %.1f" $l_area]
+puts $channel [format "starting_utilization %.4f" [expr {($cell_area + $macro_area) / $l_area}]]
 close $channel
 
-# The core is inset by 20 sites and 4 rows.
-set margin 1.08
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]

@@ -3,7 +3,8 @@
 openroad -python scripts/check_floorplan.py DB [--damage NAME]
 
 --damage plants one known fault in memory first (a cell in the notch, a south pin off its twin,
-a strip turned round, a missing chain link, a stray plain flop), so that each check can be seen to fail.
+a strip turned round, a missing chain link, a stray plain flop, an outline shifted by one site),
+so that each check can be seen to fail.
 """
 import argparse
 import pathlib
@@ -14,7 +15,7 @@ from openroad import Design, Tech
 
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
-parser.add_argument("--damage", choices=["notch_cell", "pin_twin", "strip_orient", "chain_link", "plain_flop"])
+parser.add_argument("--damage", choices=["notch_cell", "pin_twin", "strip_orient", "chain_link", "plain_flop", "outline_shift"])
 parser.add_argument("--outline", default=None, help="outline.txt of the floorplan stage")
 parser.add_argument("--legal", action="store_true", help="cells are legalized, so hold them to the keep-outs too")
 args = parser.parse_args()
@@ -45,6 +46,21 @@ def inside(inner, outer):
 def overlaps(a, b):
     return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
 
+
+config = pathlib.Path("flow/config.mk").read_text()
+
+
+def frozen(name):
+    """One of the outline's fixed numbers in flow/config.mk, in database units; missing is a failure."""
+    found = re.search(rf"^export {name} := ([0-9.]+)\s*$", config, re.MULTILINE)
+    if not found:
+        raise SystemExit(f"check_floorplan: {name} not found in flow/config.mk")
+    return round(float(found.group(1)) * scale)
+
+
+if args.damage == "outline_shift":
+    shifted = block.getDieArea()
+    block.setDieArea(odb.Rect(shifted.xMin(), shifted.yMin(), shifted.xMax() + 54, shifted.yMax()))
 
 die = block.getDieArea()
 width, height = die.xMax(), die.yMax()
@@ -89,14 +105,25 @@ macro_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight
 print(f"outline {um(width):.3f} x {um(height):.3f} um, notch {um(notch.dx()):.3f} x {um(notch.dy()):.3f} um, "
       f"L {l_area:.1f} um2, cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
       f"utilization {(cell_area + macro_area) / l_area:.3f}")
+# the frozen outline: die, core inset and notch corner as flow/config.mk fixes them
+inset = frozen("CORE_INSET_UM")
+core = block.getCoreArea()
+check(die.xMin() == 0 and die.yMin() == 0 and width == frozen("DIE_WIDTH_UM") and height == frozen("DIE_HEIGHT_UM"),
+      f"die is the frozen outline ({um(width):.3f} x {um(height):.3f} um)")
+check((core.xMin(), core.yMin(), width - core.xMax(), height - core.yMax()) == (inset,) * 4,
+      f"core inset by the frozen {um(inset):.3f} um on every side")
+check((notch.xMin(), notch.yMax()) == (frozen("NOTCH_X_UM"), frozen("NOTCH_Y_UM")),
+      f"notch corner at the frozen ({um(notch.xMin()):.3f}, {um(notch.yMax()):.3f}) um")
 check(abs(notch.dx() / width - 0.40) < 0.01 and abs(notch.dy() / height - 0.35) < 0.01,
       "notch is 40% of the width by 35% of the height at the south-east corner")
 check(0.55 < height / width < 1.75 and height / width > 1.5, "outline about 1.6 tall to 1 wide")
 if args.outline:
     planned = dict(line.split() for line in pathlib.Path(args.outline).read_text().splitlines())
-    check(abs(float(planned["utilization"]) - 0.53) < 1e-6, "outline derived at 53% starting utilization")
+    start = float(planned["starting_utilization"])
+    check(abs(start - 0.53) <= 0.02, f"starting utilization {start:.4f}, the synthesized netlist and its macros over "
+          "the L, within 2 points of the specification's 53%")
     check(abs(float(planned["width_um"]) - um(width)) < 0.001 and abs(float(planned["height_um"]) - um(height)) < 0.001,
-          "die equals the derived outline")
+          "die equals the floorplan stage's outline")
 check((cell_area + macro_area) / l_area < 0.70, "utilization over the L under 70% after placement")
 
 # notch empty
@@ -165,7 +192,6 @@ for name in ("core_clk", "ring_clk"):
         check(abs(centre[name][1] - height / 2) < 0.05 * height, f"{name} at mid-height of the west edge")
 
 # routing layers: signals and supplies on M1 to M7
-config = pathlib.Path("flow/config.mk").read_text()
 check(re.search(r"MAX_ROUTING_LAYER := M7\b", config) is not None, "flow routes signals on M1 to M7")
 top_layers = {box.getTechLayer().getName() for bterm in block.getBTerms() for bpin in bterm.getBPins()
               for box in bpin.getBoxes()}

@@ -1,4 +1,5 @@
 """Floorplan, second part: the notch, the SRAM macros and their keep-outs."""
+import os
 import sys
 
 import odb
@@ -32,10 +33,11 @@ site = block.getRows()[0].getSite()
 row_height = site.getHeight()
 site_width = site.getWidth()
 
-# notch: 40% of the width by 35% of the height at the south-east corner, on the site and row grid
-notch_x = margin + snap_down(int(0.60 * width) - margin, site_width)
-notch_y = margin + snap_down(int(0.35 * height) - margin, row_height)
-notch_y = notch_y + row_height if notch_y < int(0.35 * height) else notch_y
+# notch: the frozen corner from flow/config.mk, 40% of the width by 35% of the height at the
+# south-east corner, on the site and row grid
+notch_x = dbu(float(os.environ["NOTCH_X_UM"]))
+notch_y = dbu(float(os.environ["NOTCH_Y_UM"]))
+assert (notch_x - margin) % site_width == 0 and (notch_y - margin) % row_height == 0, "notch off the site and row grid"
 print(f"notch x {um(notch_x):.3f} to {um(width):.3f}, y 0 to {um(notch_y):.3f}")
 
 # Rows that would reach into the notch or its margin stop one core margin short of it.

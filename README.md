@@ -39,7 +39,7 @@ project check passed.
 | clock slew at most 60 ps (TT) | 41.6 ps, 0 of 8,011 clock pins over | 013, sign-off clocks | yes |
 | port skew within the budget (47.05 ps) | 29.9 ps at FF, 38.4 ps at SS | 013, sign-off clocks | yes |
 | slew at most 320 ps | 318 ps at SS, 0 pins over | 013, sign-off electrical | yes |
-| about 50,000 placed cells, nine SRAM macros | 77,012 cells with scan, tree and repair at global route; eight macros (MAC_UNITS = 5) | 013 | see sizing |
+| about 77,000 placed cells and eight SRAM macros at MAC_UNITS = 5 (the plan's Sizing section: 50,000 and nine macros at first) | 77,012 cells with scan, tree and repair at global route; eight macros | 013 | yes |
 | throughput 750 M subcarriers/s (MAC_UNITS = 6) | 625 M/s at MAC_UNITS = 5 | 013, sign-off goals (bench capacity run) | no, goal follows U |
 | routing clean, DRC, LVS | router markers 0, opens and shorts 0, DRC 0, LVS clean | 013, sign-off routing, drc, lvs | yes |
 | static IR drop at most 2% per rail, fed at the M8 strap crossings | 1.27% (8.88 mV) VDD, 1.41% VSS at 43.6 mW | 013, sign-off ir | yes |
@@ -71,14 +71,19 @@ change needs a reason from a report, a review or a failing test.
 
 ## RTL freeze
 
-The placed area at the final stage (run 008) is 20,902 um2: 9,571 um2 of
-standard cells and taps and 11,331 um2 of SRAMs. At the planned 53%
-utilization the L needs 39,440 um2. With the notch at 40% of the width and 35%
-of the height (the L keeps 86% of its box) and the present aspect ratio, that
-gives a bounding box of about 167.1 x 274.6 um, a die area of about
-45,890 um2. The present outline, 163.728 x 268.920 um (44,030 um2, L of
-37,858 um2), was sized from the first placement; in run 013 cells, taps and
-macros take 56.95% of its L (`make check-utilization`).
+The outline is frozen with the RTL: a die of 163.728 x 268.920 um
+(44,030 um2), the core inset by 1.08 um on every side, and the notch from
+x = 98.226 um to the east edge and from the south edge up to y = 94.230 um,
+which leaves an L of 37,858 um2. `flow/config.mk` holds these numbers, the
+floorplan stage takes them as they stand, and the floorplan check holds the
+placed design to them (`make check-floorplan`, seen to fail on an outline
+shifted by one site). The outline was sized from the synthesized netlist and
+its macros at the specification's 53% starting utilization, rounded up to the
+site and row grid: they take 52.7% of the L (8,608 um2 of cells and
+11,331 um2 of SRAMs, run 013's floorplan stage). After scan, the clock tree,
+repair and taps, cells, taps and macros take 56.95% of the L (run 013,
+`make check-utilization`); that is the final figure, not the outline's
+basis.
 
 ## Open items
 

@@ -14,7 +14,7 @@ ODB_PYTHON = openroad -exit -no_init -threads $(NUM_THREADS) -python
 STAMP = python3 scripts/stamp.py
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all picture clock-report synth floorplan scan gplace place cts grt route eco final gds ci ci-flow check-stage check-floorplan check-floorplan-faults early macro-views clean FORCE
+.PHONY: all picture unit-picture clock-report clock-branches check-clock-branches-faults synth floorplan scan gplace place cts grt route eco final gds ci ci-flow check-stage check-floorplan check-floorplan-faults early macro-views clean FORCE
 all: gds
 
 $(B)/kit/%.lib: $(LIB_DIR)/%.lib.gz
@@ -130,6 +130,25 @@ clock-report: $(B)/$(STAGE).odb | $(KIT_LIBS)
 	  cat $(B)/reports/clock_$(STAGE)_$$corner.txt; \
 	done; exit $$status
 
+# Clock arrival by branch (free registers, each clock gate, each SRAM), one session a corner:
+# make clock-branches STAGE=6_cts; the final stage reads the final SPEF, global route its guides
+clock-branches: $(B)/$(STAGE).odb | $(KIT_LIBS)
+	@status=0; for corner in ss tt ff; do \
+	  FLOW_CORNERS=$$corner REPORT_ODB=$(B)/$(STAGE).odb \
+	    $(if $(filter 9_final,$(STAGE)),REPORT_SPEF=$(B)/9_final.spef) \
+	    $(if $(filter 7_1_grt,$(STAGE)),REPORT_PARASITICS=global_routing) \
+	    $(OPENROAD) flow/clock_branches.tcl > $(B)/reports/clock_branches_$(STAGE)_$$corner.txt 2>&1 || status=1; \
+	  grep -E "registers|FAIL" $(B)/reports/clock_branches_$(STAGE)_$$corner.txt; \
+	done; exit $$status
+
+# the branch report must fail on a register taken off its clock and on a late leaf
+check-clock-branches-faults: $(B)/6_cts.odb | $(KIT_LIBS)
+	@for fault in unclocked late; do \
+	  if FLOW_CORNERS=ss REPORT_ODB=$(B)/6_cts.odb REPORT_FAULT=$$fault $(OPENROAD) flow/clock_branches.tcl \
+	      > $(B)/logs/clock_branches_fault_$$fault.log 2>&1; \
+	  then echo "fault $$fault: not caught"; exit 1; else echo "fault $$fault: caught"; fi; \
+	done
+
 # stage checks: constraints that match nothing, unconstrained endpoints, open supplies
 check-stage: $(B)/4_gplace.odb
 	CHECK_ODB=$(B)/4_gplace.odb $(OPENROAD) -log $(B)/logs/check_stage.log flow/check_stage.tcl
@@ -159,6 +178,10 @@ STAGE ?= 5_place
 picture: $(B)/$(STAGE).odb
 	$(ODB_PYTHON) scripts/picture_shapes.py $< $(B)/reports/$(STAGE).json
 	klayout -zz -r scripts/render_picture.py -rd shapes=$(B)/reports/$(STAGE).json -rd png=$(B)/reports/$(STAGE).png
+
+# floorplan picture of the final database, cells coloured by unit
+unit-picture: $(B)/9_final.odb
+	$(ODB_PYTHON) scripts/render_units.py $< $(B)/reports/units.png
 
 clean:
 	rm -rf $(B)

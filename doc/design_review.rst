@@ -1,8 +1,9 @@
 Design review
 =============
 
-Findings R1 to R12 come from the review of the plan before design work, and
-cases S1 to S5 from a second review of the plan. Each row gives the failing
+Findings R1 to R12 come from the review of the plan before design work,
+cases S1 to S5 from a second review of the plan, and F1 from the first
+whole-block sign-off runs after the RTL freeze. Each row gives the failing
 case, its severity, the fix taken into the specification, and the test or run
 that covers it. Where the
 covering test does not exist yet, the row says so.
@@ -155,3 +156,16 @@ covering test does not exist yet, the row says so.
      - Each channel joins at its own first symbol start after the command
        and counts its 32 symbols from there.
      - bench runs ``interleave`` and ``windows``; model tests
+   * - F1
+     - The worst setup path of the block (run 013, +15.1 ps at SS) starts at
+       the operand buffer's oldest-slot pointer, which selects the current
+       and next estimates for every MAC unit: about 190 loads behind four
+       buffers, 0.48 ns of the 1.11 ns arrival, into MAC unit 3's operand
+       register.
+     - medium
+     - Open. An RTL change after the freeze (a copy of the pointer for each
+       MAC unit, each unit selecting its operands from the three slots) took
+       the class from +13.3 to +110 ps at global route, but added 3,500
+       cells and raised the clock insertion at SS to 367 ps at global route
+       (334 ps before), so it was not taken (run 015's record).
+     - the class's slack at global route (run 015's record)

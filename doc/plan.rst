@@ -254,33 +254,35 @@ Sizing
 ------
 
 The requirements plan about 50,000 placed cells and let the number of MAC
-units (5 to 7) set the size. The first synthesis, with U = 6, gave 68,842
-cells, and its first placement with scan flops and design repair 75,627
-(run 001, by unit below; ``scripts/unit_cells.py`` wrote both tables). A MAC
-unit with its share of the crossbar and buffer is worth about 4,500 placed
-cells, so U = 5 comes nearest to 50,000 and U = 7 goes further away. The
-block is therefore built with U = 5: eight memories, 80 subcarriers in every
-136 cycles, 625 M subcarriers/s, above the 586 M/s that the demodulator can
-send.
+units (5 to 7) set the size. The first synthesis, with U = 6, gave 74,702
+cells, and its first placement with scan flops and design repair 77,039
+(run 001). A MAC unit with its share of the crossbar and buffer is worth about
+4,500 placed cells, so U = 5 comes nearest to 50,000 and U = 7 goes further
+away. The block is therefore built with U = 5: eight memories, 80
+subcarriers in every 136 cycles, 625 M subcarriers/s, above the 586 M/s that
+the demodulator can send.
 
 The size estimate at U = 5 is therefore about **77,000 placed cells and
 eight SRAM macros** (77,012 cells at global route in run 013, with scan, the
-clock tree, repair and taps; 68,827 synthesized). The count went beyond the
-first estimate mostly in the MAC units (4,321 placed cells each in run 001,
+clock tree, repair and taps; 68,827 synthesized). The per-unit tables filed
+with run 001 (``runs/001-synthesis-units.tsv`` and
+``runs/001-placement-units.tsv``, written by ``scripts/unit_cells.py``) were
+made at U = 5 and are given below. The count went beyond the first estimate
+mostly in the MAC units (3,851 synthesized and 5,185 placed cells each,
 against 3,300 planned) and in the correlator lanes (about 1,000 each, 16,000
-for the array against 7,000 planned). The accumulator banks, the readout, the
-results chain and 5,248 tap cells, which the first estimate left out, add most
-of the rest.
+for the array against 7,000 planned). The accumulator banks, the readout,
+the results chain and 5,248 tap cells, which the first estimate left out,
+add most of the rest.
 
-.. list-table:: Run 001, U = 6: cells by unit, synthesized and placed, against the first estimate
+.. list-table:: Cells by unit at U = 5, synthesized and placed (run 001's tables), against the first estimate
    :header-rows: 1
 
    * - unit
      - planned
      - synthesized
      - placed
-   * - MAC units (6)
-     - 19,800
+   * - MAC units (5)
+     - 16,500
      - 19,255
      - 25,924
    * - correlator lanes (16)
@@ -344,7 +346,7 @@ of the rest.
      - 271
      - 502
    * - total
-     - about 50,000
+     - about 50,000 (at U = 6)
      - 68,842
      - 75,627
 

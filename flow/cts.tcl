@@ -185,6 +185,122 @@ dict for {name entries} $macro_pins {
   incr index
 }
 
+# Subtree padding
+# The tree builder balances the free tree against the gated ones only coarsely. In run 013 the
+# free registers saw their clock from 229.8 to 301.1 ps at SS and the gated ones from 269.3 to
+# 312.5 ps, 82.7 ps of skew. Each subtree whose earliest sink is more than 30 ps ahead of the
+# latest sink of the block gets a BUFx8 ahead of its top cell, as high in the tree as it can go
+# without passing that latest sink, and the tree is timed again after each round. One BUFx8 there
+# adds 21 to 37 ps at SS, so a subtree is shifted whole only while its latest sink stays 22 ps
+# clear of the block's.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Instance names in OpenDB carry escaped brackets, the timer's names do not.
+proc sta_pin {iterm} {
+  sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc late_arrival {iterm} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[sta_pin $iterm] vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "no clock arrival at [[$iterm getInst] getName]"
+  }
+  expr {[$path arrival] * 1e12}
+}
+
+proc is_clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {([$master isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK")
+    || ([[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]])}
+}
+
+proc clock_input {inst} {
+  switch -glob -- [[$inst getMaster] getName] {
+    ICG* { return [$inst findITerm CLK] }
+    BUF* { return [$inst findITerm A] }
+  }
+  return NULL
+}
+
+proc clock_children {inst} {
+  set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+  set sinks {}
+  set cells {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[is_clock_sink $iterm]} {
+        lappend sinks $iterm
+      } elseif {[clock_input [$iterm getInst]] eq $iterm} {
+        lappend cells [$iterm getInst]
+      }
+    }
+  }
+  list $sinks $cells
+}
+
+# earliest and latest sink under each clock cell, kept in ::spans
+proc span {inst} {
+  lassign [clock_children $inst] sinks cells
+  set low Inf
+  set high -Inf
+  foreach iterm $sinks {
+    set arrival [late_arrival $iterm]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  foreach cell $cells {
+    lassign [span $cell] cell_low cell_high
+    set low [expr {min($low, $cell_low)}]
+    set high [expr {max($high, $cell_high)}]
+  }
+  set ::spans($inst) [list $low $high]
+}
+
+proc pad_plan {inst floor top step} {
+  lassign $::spans($inst) low high
+  if {$low >= $floor} {
+    return {}
+  }
+  if {$high + $step <= $top} {
+    return [list $inst]
+  }
+  set chosen {}
+  foreach cell [lindex [clock_children $inst] 1] {
+    lappend chosen {*}[pad_plan $cell $floor $top $step]
+  }
+  return $chosen
+}
+
+set pad_window 30.0
+set pad_step 22.0
+set pad_cell BUFx8_ASAP7_75t_SL
+set root [[lindex [[$block findNet core_clk] getITerms] 0] getInst]
+set pads 0
+for {set round 0} {1} {incr round} {
+  # Arrivals are only searched on demand, after an edit too.
+  sta::worst_slack -max
+  array unset spans
+  lassign [span $root] earliest latest
+  set floor [expr {$latest - $pad_window}]
+  set cells {}
+  if {$round < 6} {
+    set cells [pad_plan $root $floor $latest $pad_step]
+  }
+  puts [format "padding round %d: sinks %.1f to %.1f ps, %d subtrees padded" $round $earliest $latest [llength $cells]]
+  if {![llength $cells]} break
+  # insert_buffer appends a number to the names given.
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    insert_buffer -load_pins [list [sta_pin [clock_input $inst]]] -buffer_cell $pad_cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_pad_$pads -net_name clknet_pad_$pads
+    incr pads
+  }
+  estimate_parasitics -placement
+}
+puts "$pads padding buffers"
+
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose

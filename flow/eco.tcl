@@ -33,6 +33,16 @@ foreach corner $corners {
   read_spef -corner $corner $build/8_route.spef
 }
 
+# Port budgets count from the mean clock arrival, and the SDC picks its reference pin when it is
+# read. Read before the extracted parasitics, the pin was another, and hold at FF on the sc_index
+# inputs read 1.5 ps above sign-off (run 013's database: 11.2 against 9.7 ps). The SDC is read
+# again with the parasitics in place, and the SPEF after it, as sign-off does.
+read_constraints
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $build/8_route.spef
+}
+
 # margins in ps
 set setup_margin 10.0
 set hold_margin 10.0

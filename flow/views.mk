@@ -7,7 +7,12 @@ VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)
   $(VIEWS)/pin_order.tsv $(VIEWS)/$(TOP).lef $(VIEW_LIBS)
 VIEW_SDC = constraints/views.sdc constraints/func.sdc constraints/common.sdc
 
-.PHONY: views check-views check-views-faults check-lef check-utilization check-utilization-faults pin-table check-pin-table
+# The LEF, the Liberty models and the pin order are committed under views/ as well, from the run
+# named here; sign-off holds them to the ones just built ([[rebuilt]]), so the first line that each
+# carries must name the same run.
+VIEWS_RUN ?= 015
+
+.PHONY: views check-views check-committed-views check-views-faults check-lef check-utilization check-utilization-faults pin-table check-pin-table
 views: $(VIEW_FILES)
 
 # copies
@@ -15,24 +20,35 @@ $(VIEWS)/$(TOP).gds: $(B)/9_final.gds
 $(VIEWS)/$(TOP).v: $(B)/9_final.v
 $(VIEWS)/$(TOP).spef: $(B)/9_final.spef
 $(VIEWS)/$(TOP).sdc: $(B)/9_final.sdc
-$(VIEWS)/pin_order.tsv: floorplan/pin_order.tsv
-$(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).sdc $(VIEWS)/pin_order.tsv:
+$(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).sdc:
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(VIEWS)/pin_order.tsv: floorplan/pin_order.tsv
+	@mkdir -p $(@D)
+	echo "# sounding_correlator pin order, copied from floorplan/pin_order.tsv by make views for run $(VIEWS_RUN)" > $@
+	cat $< >> $@
 
 # The abstract is written next to its target and moved in only once the pin check passes.
 $(VIEWS)/$(TOP).lef: $(B)/9_final.odb scripts/write_lef.py scripts/check_lef_pins.py
 	@mkdir -p $(@D) $(B)/logs
-	$(ODB_PYTHON) -log $(B)/logs/views_lef.log scripts/write_lef.py $< $@.new
+	$(ODB_PYTHON) -log $(B)/logs/views_lef.log scripts/write_lef.py $< $@.body
+	echo "# sounding_correlator LEF abstract, written by scripts/write_lef.py (make views) from the final database of run $(VIEWS_RUN)" > $@.new
+	cat $@.body >> $@.new
 	python3 scripts/check_lef_pins.py $@.new > $(B)/logs/views_lef_pins.log || (cat $(B)/logs/views_lef_pins.log; exit 1)
+	rm $@.body
 	mv $@.new $@
 
 # One session a corner: with several corners loaded, the fast model would take the slow
 # clock-to-output and lose its hold.
 $(VIEWS)/$(TOP)_%.lib: $(B)/9_final.odb $(B)/9_final.spef flow/views_model.tcl flow/common.tcl $(VIEW_SDC) | $(KIT_LIBS)
 	@mkdir -p $(@D) $(B)/logs
-	FLOW_CORNERS=$* VIEWS_CORNER=$* VIEWS_SDC=constraints/views.sdc VIEWS_ODB=$< VIEWS_SPEF=$(B)/9_final.spef VIEWS_LIB=$@ \
+	FLOW_CORNERS=$* VIEWS_CORNER=$* VIEWS_SDC=constraints/views.sdc VIEWS_ODB=$< VIEWS_SPEF=$(B)/9_final.spef VIEWS_LIB=$@.body \
 	  $(OPENROAD) -log $(B)/logs/views_model_$*.log flow/views_model.tcl
+	echo "/* sounding_correlator Liberty model at $*, written by flow/views_model.tcl (make views) from the final database of run $(VIEWS_RUN) */" > $@.new
+	cat $@.body >> $@.new
+	rm $@.body
+	mv $@.new $@
 
 # boundary arcs of the block itself, by corner
 $(B)/reports/views_arcs_%.tsv: $(B)/9_final.odb $(B)/9_final.spef flow/views_arcs.tcl flow/common.tcl $(VIEW_SDC) | $(KIT_LIBS)
@@ -45,6 +61,11 @@ VIEW_PAIRS = $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS)/$(TOP)_$(corner
 
 check-views: $(VIEW_LIBS) $(VIEW_ARCS)
 	python3 scripts/check_views.py $(VIEW_PAIRS)
+
+# the committed models against the block's own arcs, as for the built ones
+COMMITTED_PAIRS = $(foreach corner,$(VIEW_CORNERS),$(corner)=views/$(TOP)_$(corner).lib,$(B)/reports/views_arcs_$(corner).tsv)
+check-committed-views: $(VIEW_ARCS)
+	python3 scripts/check_views.py $(COMMITTED_PAIRS)
 
 # Two fast models made the wrong way: in a session with the slow corner loaded too, and from
 # the functional constraints with their port drivers.

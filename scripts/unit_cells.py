@@ -12,14 +12,6 @@ import collections
 import re
 import sys
 
-parser = argparse.ArgumentParser()
-source = parser.add_mutually_exclusive_group(required=True)
-source.add_argument("--synth")
-source.add_argument("--odb")
-parser.add_argument("--output")
-args = parser.parse_args()
-
-
 def unit_of(name):
     """u_leakage_engine.g_mac[3].u_mac_unit.x -> leakage_engine.mac_unit; one level elsewhere."""
     parts = re.split(r"\.(?![^\[]*\])", name.replace("\\", ""))
@@ -54,15 +46,8 @@ def from_synthesis(path):
     return counts, areas, {}
 
 
-def from_database(path):
-    from openroad import Design, Tech
-
-    tech = Tech()
-    design = Design(tech)
-    design.readDb(path)
-    block = design.getBlock()
-    scale = block.getDbUnitsPerMicron()
-
+def cell_units(block, unit=unit_of):
+    """Unit of every instance in a placed block, by instance name."""
     owner = {}
     kind = {}
     for inst in block.getInsts():
@@ -74,7 +59,7 @@ def from_database(path):
             kind[name] = "fill"
         elif name.startswith(("clkbuf", "clkload", "clkinv")):
             kind[name] = "clock tree"
-        owner[name] = unit_of(name)
+        owner[name] = unit(name)
 
     def named_sink(inst):
         """Unit of the first named cell downstream, breadth first."""
@@ -100,13 +85,29 @@ def from_database(path):
             frontier = following[:2000]
         return "top"
 
+    units = {}
+    for inst in block.getInsts():
+        name = inst.getName()
+        units[name] = kind.get(name) or owner[name] or named_sink(inst)
+    return units
+
+
+def from_database(path):
+    from openroad import Design, Tech
+
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(path)
+    block = design.getBlock()
+    scale = block.getDbUnitsPerMicron()
+
+    units = cell_units(block)
     counts = collections.Counter()
     areas = collections.Counter()
     flavours = collections.Counter()
     for inst in block.getInsts():
         master = inst.getMaster()
-        name = inst.getName()
-        unit = kind.get(name) or owner[name] or named_sink(inst)
+        unit = units[inst.getName()]
         counts[unit] += 1
         areas[unit] += master.getWidth() * master.getHeight() / scale / scale
         if master.getName().endswith("_SL"):
@@ -114,16 +115,28 @@ def from_database(path):
     return counts, areas, flavours
 
 
-counts, areas, flavours = from_synthesis(args.synth) if args.synth else from_database(args.odb)
-lines = ["unit\tcells\tarea_um2" + ("\tslvt" if flavours else "")]
-for unit in sorted(counts, key=lambda key: -counts[key]):
-    row = f"{unit}\t{counts[unit]}\t{areas[unit]:.1f}"
-    if flavours:
-        row += f"\t{flavours[unit]}"
-    lines.append(row)
-lines.append(f"total\t{sum(counts.values())}\t{sum(areas.values()):.1f}" + (f"\t{sum(flavours.values())}" if flavours else ""))
-text = "\n".join(lines) + "\n"
-if args.output:
-    with open(args.output, "w") as channel:
-        channel.write(text)
-sys.stdout.write(text)
+def main():
+    parser = argparse.ArgumentParser()
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--synth")
+    source.add_argument("--odb")
+    parser.add_argument("--output")
+    args = parser.parse_args()
+
+    counts, areas, flavours = from_synthesis(args.synth) if args.synth else from_database(args.odb)
+    lines = ["unit\tcells\tarea_um2" + ("\tslvt" if flavours else "")]
+    for unit in sorted(counts, key=lambda key: -counts[key]):
+        row = f"{unit}\t{counts[unit]}\t{areas[unit]:.1f}"
+        if flavours:
+            row += f"\t{flavours[unit]}"
+        lines.append(row)
+    lines.append(f"total\t{sum(counts.values())}\t{sum(areas.values()):.1f}" + (f"\t{sum(flavours.values())}" if flavours else ""))
+    text = "\n".join(lines) + "\n"
+    if args.output:
+        with open(args.output, "w") as channel:
+            channel.write(text)
+    sys.stdout.write(text)
+
+
+if __name__ == "__main__":
+    main()

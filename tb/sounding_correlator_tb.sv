@@ -769,6 +769,7 @@ module sounding_correlator_tb;
     core_rst_n <= 1'b1;
   endtask
 
+  `include "sounding_correlator_tb_edge_pulses.svh"
   `include "sounding_correlator_tb_vectors.svh"
   `include "sounding_correlator_tb_ring.svh"
   `include "sounding_correlator_tb_chain.svh"

@@ -152,6 +152,11 @@ task automatic run_vectors(input string name);
   real best_rate;
 
   load_expected({"tests/cases/vectors/", name, ".exp"});
+
+  // The workload run goes without pulses, because its activity gives the power figure.
+  if (name != "workload")
+    start_edge_pulses();
+
   stim_path = {"tests/cases/vectors/", name, ".stim"};
   file = $fopen(stim_path, "r");
   if (file == 0) begin
@@ -229,6 +234,8 @@ task automatic run_vectors(input string name);
     fail($sformatf("%s has no end line", stim_path));
     end_of_run();
   end
+  if (name != "workload")
+    stop_edge_pulses();
 
   // Throughput figure
   if (name == "capacity") begin

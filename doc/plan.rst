@@ -263,8 +263,8 @@ subcarriers in every 136 cycles, 625 M subcarriers/s, above the 586 M/s that
 the demodulator can send.
 
 The size estimate at U = 5 is therefore about **77,000 placed cells and
-eight SRAM macros** (77,012 cells at global route in run 013, with scan, the
-clock tree, repair and taps; 68,827 synthesized). The per-unit tables filed
+eight SRAM macros** (77,012 placed cells in runs 013 and 014, with scan, the
+clock tree and repair, taps and fill aside; 68,827 synthesized). The per-unit tables filed
 with run 001 (``runs/001-synthesis-units.tsv`` and
 ``runs/001-placement-units.tsv``, written by ``scripts/unit_cells.py``) were
 made at U = 5 and are given below. The count went beyond the first estimate

@@ -13,3 +13,4 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,commit or tr
 011-clean-rebuild,signoff,-4.7,-4.7,+0.7 (FF),0,0,21585,44b7b3d; make signoff from a clean checkout in 80 min; scan_en tree; leaves of 24 within 50 um; hold margin 25; hold clock slew port skew and DRC pass; setup -4.7 ps and slew 334 ps on 2 pins; SS insertion 352.9
 012-signoff-open,signoff,4.8,0.0,+3.4 (FF),0,0,21559,c8d72db; make signoff from a clean checkout in 87 min; SLVT clock tree; Vt-swap ECO (1 swap); grt margins; SIGNOFF OPEN with goals open only; SS insertion 312.5
 013-eco-margins,signoff,15.1,0.0,+9.7 (FF),0,0,21559,fc4c259; make signoff from a clean checkout in 94 min; ECO margins 10 ps: 37 SLVT swaps for setup and slew and 5 clock-side Vt swaps for hold; routed database identical to run 012; SIGNOFF OPEN with goals open only; SS insertion 312.5
+014-signoff-pass,signoff,15.1,0.0,+9.7 (FF),0,0,21559,47cabd2; make signoff from a clean clone beside the project folder in 99 min; lock applied; outline as fixed numbers; SIGNOFF PASS 28 checks; routed database identical to run 013; SS insertion 312.5

@@ -189,6 +189,7 @@ clean:
 FORCE:
 
 include flow/views.mk
+include flow/column.mk
 
 # Feed points of the static drop analysis, committed: make power-sources
 power-sources: $(B)/2_floorplan.odb scripts/power_sources.py

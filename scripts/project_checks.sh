@@ -40,8 +40,13 @@ check utilization make -s check-utilization
 check utilization_faults make -s check-utilization-faults
 check lef_pins make -s check-lef
 check clock_insertion make -s clock-report STAGE=9_final
+check clock_branches make -s clock-branches STAGE=9_final
+check clock_branches_faults make -s check-clock-branches-faults
 check views make -s check-views
 check views_faults make -s check-views-faults
+check committed_views make -s check-committed-views
+check column_layout make -s check-column-layout
+check column_layout_faults make -s check-column-layout-faults
 
 echo "project checks: ${#passed[@]} passed, ${#open[@]} open, ${#failed[@]} failed ${failed[*]}"
 [ "${#failed[@]}" -eq 0 ]

@@ -42,6 +42,19 @@ stream.dbu = layout.dbu
 stream_top = stream.create_cell(top)
 stream_top.copy_tree(top_cell)
 
+# Signal pins are drawn as well as marked. The router's wire ends at its access point, 0.42 to
+# 0.46 um inside the edge, so without this the twin pins of abutted copies met only on the pin
+# datatype and left a gap of drawn metal between them.
+drawn_pins = 0
+for layer_index in list(stream.layer_indexes()):
+    info = stream.get_info(layer_index)
+    if info.datatype == 251 and info.layer in (40, 50, 60):
+        drawn = stream.layer(info.layer, 0)
+        for shape in stream_top.shapes(layer_index).each():
+            stream_top.shapes(drawn).insert(shape)
+            drawn_pins += 1
+print(f"pin shapes drawn on M4 to M6: {drawn_pins}")
+
 empty = sorted(cell.name for cell in stream.each_cell()
                if cell.is_empty() and cell.name != top and not re.fullmatch(allow_empty, cell.name))
 if empty:

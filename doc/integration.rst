@@ -2,8 +2,9 @@ Integration notes
 =================
 
 The chip places four copies of ``sounding_correlator``, one per FDX RF port,
-in a column. Every copy is the same macro, placed unmirrored, with the south
-edge of copy k abutting the north edge of copy k + 1. Nothing in a copy
+in a column. Every copy is the same macro, placed unmirrored at a pitch of
+268.920 um (the block's height), with the south edge of copy k abutting the
+north edge of copy k + 1. Nothing in a copy
 depends on its place in the column: its copy number comes from the ring hop
 count and its copy id and chain-head setting from its registers.
 
@@ -309,6 +310,53 @@ M8 and above free for the chip.
      - 2.808
      - 1.071 to 267.849, or 94.302 to 267.849 above the notch
 
+Stamped column
+--------------
+
+Copy 0, the chain head, sits at the top, and the connections of the table
+above run down the column. Each copy's south pins meet the north pins of the
+copy below, so between copies the chip draws no wire. At the top the chip
+drives copy 0's north pins (ring controller, timing source, and
+``result_in_valid`` tied low), and at the bottom the last copy's south pins go
+back to the ring controller and on to the packet sink.
+
+``make check-column-layout`` stamps four copies of the final GDS in a column
+and checks the abutments. The kit's KLayout deck reaches about 1 um, so it
+runs on 2 um windows either side of each abutment line and on the same
+windows at the single block's edges, and the rule classes and counts of the
+two are compared. A whole-column run of the deck was estimated at about 20
+CPU-hours and was not made. On the GDS of run RUN_COLUMN the check found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - abutment pins
+     - 282 of 282 pin pairs meet (94 at each of the 3 lines, M5, twin names,
+       same x), in drawn metal as well as on the pin layer, and no other
+       shape of a copy reaches into another
+   * - notches
+     - empty in every copy, on every layer
+   * - supply stripes
+     - VDD 15 and VSS 15 in every copy at the same x as in the copies beside
+       it; a full-height stripe stops 1.071 um short of each edge, so it
+       meets its continuation in the next copy only through the chip's grid
+   * - M8 straps
+     - with 1.6 um straps every 21.6 um, every stripe of every copy is
+       crossed at least 3 times, at any phase of the chip's grid
+   * - KLayout deck
+     - no rule class at the abutments beyond those at the block's own edges,
+       and no class with more markers
+
+The check fails on purpose on a copy with one south pin moved by 0.48 um and
+on a copy with one M7 stripe shifted (``make check-column-layout-faults``).
+The pin shapes are drawn on the metal layer as well as marked on the pin
+layer, because the router's wire to a north or south pin ends 0.42 to 0.46 um
+inside the edge. Without them the twins of abutted copies met only on the pin
+layer, with 0.888 um of no drawn metal between them, and the check's "drawn
+pins" item fails, as it did on the GDS of run 014.
+
 Hand-off views
 --------------
 
@@ -343,9 +391,28 @@ and land in ``build/flow/views``.
      - ``sounding_correlator_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - the final database and SPEF, by ``write_timing_model``
 
+The abstract, the three timing models and the pin order are also committed
+under ``views/`` from the release run. Each opens with a comment line that
+names its generator and the run, and sign-off holds each to the one that
+``make views`` has just built (``[[rebuilt]]`` in the sign-off
+configuration). ``make check-committed-views`` holds the committed models to
+the block's own arcs as ``make check-views`` does the built ones.
+
 The chip's flat timing run of the four copies uses the netlist and the SPEF,
 as the design plan says under Flat timing. The Liberty views serve early
 planning.
+
+The views leave out the following, and the chip must allow for it:
+
+- The SRAMs have typical-only timing models, so they carry a 10% derate at
+  every corner, and every figure that rests on their timing is an estimate.
+- No chip-level flat run of the four copies exists. Hold inside a copy can
+  read a few picoseconds worse there than in the block alone, which the
+  block's own hold margin is meant to cover.
+- The models leave out the derates and the port loads, and their setup and
+  hold arcs are not derated by the chip's cell derate (see Timing models).
+- The memory power is the specification's estimate, not a characterized
+  figure.
 
 Abstract
 ~~~~~~~~

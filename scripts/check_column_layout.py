@@ -404,7 +404,7 @@ report("abutment pins", not pin_problems and matched == expected,
        f"{matched} of {expected} pin pairs meet ({len(pairs)} at each of {args.copies - 1} abutments, same layer, "
        "twin names, same x)" + (f"; {examples(pin_problems)}" if pin_problems else ""))
 
-# Report the gap in drawn metal, because the pairs meet on the pin datatype alone.
+# The twins must meet in drawn metal too, or the chip's merged layout is open between copies.
 drawn_gaps = Counter()
 for north_name, south_name, metal, _ in pairs:
     for name, edge in ((north_name, "north"), (south_name, "south")):
@@ -415,9 +415,13 @@ for north_name, south_name, metal, _ in pairs:
         if drawn.is_empty():
             drawn_gaps[(edge, "no drawn metal in the pin")] += 1
         else:
-            drawn_gaps[(edge, um(height - drawn.bbox().top if edge == "north" else drawn.bbox().bottom) + " um")] += 1
-note("drawn metal of the abutment pins ends inside the edge by " + ", ".join(
-    f"{gap} at the {edge} edge ({count} pins)" for (edge, gap), count in sorted(drawn_gaps.items())))
+            gap = height - drawn.bbox().top if edge == "north" else drawn.bbox().bottom
+            if gap:
+                drawn_gaps[(edge, um(gap) + " um short of the edge")] += 1
+report("drawn pins", not drawn_gaps,
+       "drawn metal of every abutment pin reaches its edge" if not drawn_gaps else
+       "drawn metal of the abutment pins: " + ", ".join(
+           f"{gap} at the {edge} edge ({count} pins)" for (edge, gap), count in sorted(drawn_gaps.items())))
 
 # shapes across the abutment lines
 
@@ -497,9 +501,16 @@ for upper in range(args.copies - 1):
         above = db.Region([polygon for polygon in above.each() if polygon.bbox().bottom == line])
         if below.is_empty() or above.is_empty():
             continue
-        metal = next((name for name, pin_index in pin_layers.items() if pin_index == index), None)
-        joined = [polygon for polygon in below.interacting(above).each()
-                  if polygon.bbox() not in planned.get(metal, set())]
+        metal = next((name for table in (pin_layers, drawn_layers) for name, layer_index in table.items()
+                      if layer_index == index), None)
+        # Only the strip along the line counts, so that a drawn pin merged with its wire is still
+        # recognized by the pin's own width.
+        band_below = below & db.Region(db.Box(0, line - 1, width, line))
+        band_above = above & db.Region(db.Box(0, line, width, line + 1))
+        allowed = {(box.left, box.right) for box in planned.get(metal, set())}
+        joined = [polygon for polygon in band_below.each()
+                  if not band_above.interacting(db.Region(polygon.bbox().enlarged(0, 1))).is_empty()
+                  and (polygon.bbox().left, polygon.bbox().right) not in allowed]
         if joined:
             contact_problems.append(f"line {upper}/{lower} {layout.get_info(index)}: {len(joined)} shapes touch the "
                                     "other copy")

@@ -64,3 +64,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched by location after global placement; the RTL ties scan_out low"
+
+# Hand-off views committed from the release run, held to the ones that make views has just built
+[[rebuilt]]
+committed = "views/sounding_correlator.lef"
+built = "build/flow/views/sounding_correlator.lef"
+
+[[rebuilt]]
+committed = "views/sounding_correlator_ss.lib"
+built = "build/flow/views/sounding_correlator_ss.lib"
+
+[[rebuilt]]
+committed = "views/sounding_correlator_tt.lib"
+built = "build/flow/views/sounding_correlator_tt.lib"
+
+[[rebuilt]]
+committed = "views/sounding_correlator_ff.lib"
+built = "build/flow/views/sounding_correlator_ff.lib"
+
+[[rebuilt]]
+committed = "views/pin_order.tsv"
+built = "build/flow/views/pin_order.tsv"

@@ -237,27 +237,50 @@ Timing at the boundary
 
 Every north and south port has a budget of 423 ps on ``core_clk`` at each
 side, counted from the mean clock arrival at the block's registers, and ring
-ports 4.0 ns on ``ring_clk``. Each port is registered next to its pin, so two
+ports 4.0 ns on ``ring_clk``. The budgets by mode, each a maximum delay
+outside the block with a minimum of 0, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ports and budget
+     - held by case analysis
+   * - functional
+     - ``core_clk`` 941 ps, ``ring_clk`` 10 ns
+     - ``sc_*`` 376 ps; north and south ports, ``core_rst_n``,
+       ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en`` and ``test_mode``
+       423 ps on ``core_clk``; ``ring_rst_n`` 423 ps, ring ports,
+       ``scan_in[7]`` and ``scan_out[7]`` 4.0 ns on ``ring_clk``
+     - ``scan_en`` and ``test_mode`` at 0
+   * - scan shift
+     - both at 10 ns
+     - every port 4.0 ns on the clock of its functional interface
+     - ``scan_en``, ``test_mode`` and both resets at 1
+
+The reset pins are also bounded to one core period from the pin to the first
+synchronizer stage, with no hold check, and the paths between the two clocks
+are bounded to one core period each way. Each port is registered next to its pin, so two
 abutting copies meet the 941 ps period with the chip's clock arriving at both
 with the same latency. The chip's clock tree should deliver ``core_clk`` to
 the four copies with a skew small enough to keep the 8 ps of hold uncertainty.
-In run 013 the block's own insertion from the ``core_clk`` pin to its
-registers was 280.9 ps on average and 312.5 ps at most at SS, 223.7 and
-250.1 ps at TT, and 194.7 and 218.7 ps at FF (``make clock-report
-STAGE=9_final``); ``ring_clk`` reached its registers in 151.5, 113.7 and
-94.8 ps on average.
+In run 016 the block's own insertion from the ``core_clk`` pin to its
+registers was 289.5 ps on average and 313.2 ps at most at SS, 229.8 and
+249.1 ps at TT, and 199.4 and 216.2 ps at FF (``make clock-report
+STAGE=9_final``), with 41.0, 32.6 and 30.1 ps of skew between the registers;
+``ring_clk`` reached its registers in 151.9, 114.0 and 95.1 ps on average.
 
 The block keeps a timing margin of its own for the chip's flat run: the ECO
 stage on the routed block asks for 10 ps of setup at SS and 10 ps of hold at
-FF, by threshold-voltage swaps only (no wire moves). A flat run times a copy
-with the chip's clock, its neighbours' loads and its own wires together, and
-can read hold inside a copy a few picoseconds worse than the block alone; this
-project has no chip-level run, so that loss is not measured here. In run 013
-sign-off read +15.1 ps of setup at SS and +9.7 ps of hold at FF, the latter on
-input-port paths (``sc_index``, ``sc_q``) whose budget counts from the mean
-clock arrival. Between the block's own registers the worst hold at FF was
-+11.8 ps (the flow's STA with the FF corner alone on the final SPEF, from
-``u_channel_accumulator.written[173]`` to a scan input in operand slot 0).
+FF, by threshold-voltage swaps only (no wire moves), and times the port
+budgets as sign-off does. A flat run times a copy with the chip's clock, its
+neighbours' loads and its own wires together, and can read hold inside a copy
+a few picoseconds worse than the block alone; this project has no
+chip-level run, so that loss is not measured here. In run 016 sign-off read
++14.4 ps of setup at SS and +10.9 ps of hold at FF, the latter between two
+registers (``u_channel_accumulator.u_bank_0.stage1_address[6]`` to a scan
+input of the results chain).
 
 The timing broadcast takes exactly three core cycles through each copy, so
 copy k sees a command 3k cycles after copy 0. The results chain adds two
@@ -284,8 +307,8 @@ M7 stripes of the same net where they cross. The static drop analysis of the
 block feeds each net only at those crossings. The requirements give the block
 2% of the supply, and the chip's own drop in M8 and M9 adds to it, so the
 chip's grid needs its own share of the budget. Fed that way, the block's own
-drop in run 013 was 1.27% (8.88 mV) on VDD and 1.41% (9.88 mV) on VSS at
-43.6 mW at TT.
+drop in run 016 was 1.30% (9.07 mV) on VDD and 1.40% (9.79 mV) on VSS at
+43.8 mW at TT.
 
 The memory power in every analysis is the specification's estimate: 4 mW for
 each 2048 x 39 RAM and 1.5 mW for each 64 x 64 register file.
@@ -325,7 +348,7 @@ and checks the abutments. The kit's KLayout deck reaches about 1 um, so it
 runs on 2 um windows either side of each abutment line and on the same
 windows at the single block's edges, and the rule classes and counts of the
 two are compared. A whole-column run of the deck was estimated at about 20
-CPU-hours and was not made. On the GDS of run RUN_COLUMN the check found:
+CPU-hours and was not made. On the GDS of run 016 the check found:
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +476,7 @@ it reads it. Clock to output is the late arrival at the model's corner, so it
 is optimistic for hold at the neighbouring copy by the spread between the
 block's early and late paths. That spread is largest on ``result_out_valid``
 and ``result_in_ready``, which the synchronized core reset gates: up to
-207.0 ps at SS on ``result_in_ready`` in the final layout of run 012. Each clock pin carries the block's insertion
+198.5 ps at SS on ``result_in_ready`` in the final layout of run 016. Each clock pin carries the block's insertion
 delay as clock tree path arcs. With an ideal clock, OpenSTA subtracts that
 delay from every clock-to-output arc, so the chip should time the views with
 propagated clocks.
@@ -500,13 +523,13 @@ as in the models, and the derated figures are written beside it. The gap
 between the two is what on-chip variation adds inside the block. The chip's
 cell derate on a model's clock-to-output arc covers that gap, but setup and
 hold constraints are not derated, so a chip timed with the views misses up to
-31.5 ps of setup and 22.9 ps of hold margin at SS (runs 012 and 013).
+32.2 ps of setup and 22.8 ps of hold margin at SS (run 016).
 
 The utilization band starts under 53% because the outline is rounded up from
 the synthesized area. Scan flops, taps, port buffers, repair and the clock
 tree only add area afterwards. Fill and decap cells are not counted.
 
-The checks were run by ``make signoff`` in run 013 on the final database of
+The checks were run by ``make signoff`` in run 016 on the final database of
 the routed block, with the views built from it.
 
 .. list-table::
@@ -522,5 +545,11 @@ the routed block, with the views built from it.
      - pass, 808 arcs at each of SS, TT and FF
      - 6 of 6 fail
    * - ``make check-utilization``
-     - pass, 56.95% (cells alone 27.02%) over the L of 37,858 um2
+     - pass, 56.98% (cells alone 27.05%) over the L of 37,858 um2
+     - 2 of 2 fail
+   * - ``make check-committed-views``
+     - pass, the committed models against the block's 808 arcs a corner
+     - as ``make check-views``
+   * - ``make check-column-layout``
+     - pass, see Stamped column
      - 2 of 2 fail

@@ -396,16 +396,27 @@ Known gaps
 ~~~~~~~~~~
 
 Two mutants of the sign-off draw change nothing that a zero-delay simulation
-can see at the ports, so no bench run catches them.
+of the normal bench can see at the ports.
 
 The first inverts the clock into the gate of one operand slot. That slot then
 loads on the falling edge, half a cycle early. A slot is written only while it
 is empty, and the units read it only after its full flag has risen on the
-next rising edge, so every read sees the same data as before. Only timing
-analysis sees the half-cycle path.
+next rising edge, so every read sees the same data as before. We catch it
+with the test-mode reset pulses of the bench (every vector run but the
+workload): with ``test_mode`` at 1 the core reset acts on the logic
+directly, so a pulse that covers a falling clock edge and no rising one must
+change no register. With the mutant, slot 1 reloads on that falling edge, and
+in the ``capacity`` run, where two groups overlap in the buffer, the leakage
+words come out wrong. Pulses are left out of cycles with result traffic, so
+falling-edge faults in the results path are not exercised while packets flow.
 
 The second gives the third-stage read flag of one channel bank a reset value
 of 1, so that bank offers an entry during reset and in the first cycle after
-it. The only reader is the channel readout register, which enters the packet
-buffer only with its own valid. That valid is reset too and stays low for at
-least five cycles after the reset, so the stray entry never reaches a port.
+it, and its gated clock fires once more. The only reader is the channel
+readout register, which enters the packet buffer only with its own valid.
+That valid is reset too and stays low for at least five cycles after the
+reset, so the stray entry never reaches a port; the extra clock pulse reloads
+registers that are written again before use and clocks the RAM with its
+enable low. Output traces of all bench runs, from zeros, ones and random
+starts, were the same with and without it. The bench may not reach inside the
+design, so this mutant stays a survivor.

@@ -10,47 +10,103 @@ identical copies in a column; the register ring, a timing broadcast and the
 results chain run from copy to copy through twin pins on the north and south
 edges.
 
-![routed layout](runs/014-9_final.png)
+![floorplan by unit](runs/016-units.png)
+
+The picture shows the final layout of the release run with each cell coloured
+by its unit (`scripts/render_units.py`, `make unit-picture`). Subcarriers enter
+on the west edge into ingest, the reference generator and the 16 correlator
+lanes in the south-west. The channel accumulator's three RAMs stand in the
+north-west, and the operand buffer, the MAC units and their register files
+fill the east half above the notch. The results chain, the ring and the timing
+broadcast leave through the pin band at x = 76 to 94 um on the north and south
+edges.
 
 The specification is in `doc/`: the design plan, the interface, the review
 table and the integration notes. Run records are in `runs/` (`runs/table.csv`
 lists every decisive run).
 
-## Status
+## Targets
 
-The design is **signed off** at commit 47cabd2: the sign-off command gave
-SIGNOFF PASS (28 checks passed, the locked limits compared) in run 014, a
-`make signoff` of a fresh clone beside the project's folder with an empty
-build folder (synthesis to GDS, the views, the sign-off command with
-`--record` and the project checks, 99 minutes on 8 threads; run record
-`runs/014-signoff-pass.rst`, figures in `runs/signoff.csv`). Every project
-check passed and `signoff/pending` is empty.
-
-The commits after 47cabd2 change the clock tree (subtree padding), the slew
-repair at global route and the ECO stage's port timing, for run 015, and add
-the release checks; they are not signed off until a run on them is
-recorded. The figures below are run 014's.
+Figures from the release run, run 016 (see "Release 1.0"), whose sign-off
+figures equal those of run 015 (`runs/015-margins.rst`, `runs/signoff.csv`).
 
 | target (the specification's) | measured | run | met |
 |---|---|---|---|
-| core clock 1.0625 GHz, setup at SS and FF, func and shift | +15.1 ps at SS (func), +714 ps in shift | 014, sign-off slack | yes |
-| hold at SS and FF, func and shift | +9.7 ps at FF (func and shift, an input-port path), +18.6 ps at TT, +30.9 ps at SS; +11.8 ps at FF between registers (flow STA) | 014, sign-off slack | yes |
-| clock insertion at most 350 ps at every corner | 312.5 ps at SS, 250.1 at TT, 218.7 at FF | 014, `make clock-report STAGE=9_final` | yes |
-| clock slew at most 60 ps (TT) | 41.6 ps, 0 of 8,011 clock pins over | 014, sign-off clocks | yes |
-| port skew within the budget (47.05 ps) | 29.9 ps at FF, 38.4 ps at SS | 014, sign-off clocks | yes |
-| slew at most 320 ps | 318 ps at SS, 0 pins over | 014, sign-off electrical | yes |
-| about 77,000 placed cells and eight SRAM macros at MAC_UNITS = 5 (the plan's Sizing section: 50,000 and nine macros at first) | 77,012 placed cells with scan, tree and repair (taps and fill aside); eight macros | 014 | yes |
-| throughput 16 x U / 136 subcarriers a cycle: 625 M/s at MAC_UNITS = 5 | 625 M/s | 014, sign-off goals (bench capacity run) | yes |
-| routing clean, DRC, LVS | router markers 0, opens and shorts 0, DRC 0, LVS clean | 014, sign-off routing, drc, lvs | yes |
-| static IR drop at most 2% per rail, fed at the M8 strap crossings | 1.27% (8.88 mV) VDD, 1.41% VSS at 43.6 mW | 014, sign-off ir | yes |
-| SLVT at most 28% of cells | 0.8% | 014, vt_share check | yes |
-| bench, coverage 90% of lines and branches | every bench run passes; 100% lines, 99.4% branches | 014, sign-off bench, coverage | yes |
-| mutants | 28 of 30 caught; survivors 20 and 26 listed in the plan | 014, sign-off mutants | yes (bar 26 of 30) |
-| equivalence, RTL against layout, gate-level bench | pass | 014, sign-off equiv, rtl, gatesim | yes |
-| clock-domain crossings | 7 of 7 | 014, sign-off crossings | yes |
-| Liberty views within 5 ps or 2% of block STA | pass, 808 arcs at each of SS, TT and FF | 014, `make check-views` | yes |
-| timing broadcast, north pin to south pin, 3 cycles | 3 flops on every bit, and 3 cycles in every copy | 014, broadcast check, column test | yes |
-| scan: eight chains, shift through every chain | 7 x 1,095/1,096 core, 331 ring flops; shift passes on 9_final | 014, `tests/scan/run.sh 9_final` | yes |
+| core clock 1.0625 GHz, setup at SS and FF, func and shift | +14.4 ps at SS (func), +718 ps in shift | 016, sign-off slack | yes |
+| hold at SS and FF, func and shift | +10.9 ps at FF (func and shift), +24.7 ps at TT, +30.3 ps at SS | 016, sign-off slack | yes |
+| clock insertion at most 350 ps at every corner | 313.2 ps at SS, 249.1 at TT, 216.2 at FF | 016, `make clock-report STAGE=9_final` | yes |
+| clock skew at the registers (no limit) | 41.0 ps at SS, 32.6 at TT, 30.1 at FF | 016, `make clock-branches STAGE=9_final` | -- |
+| clock slew at most 60 ps (TT) | 44.4 ps, 0 of 8,011 clock pins over | 016, sign-off clocks | yes |
+| port skew within the budget (47.05 ps) | 12.9 ps at SS, 11.1 at TT, 11.7 at FF | 016, sign-off clocks | yes |
+| slew at most 320 ps | 268.2 ps at SS, 0 pins over | 016, sign-off electrical | yes |
+| about 77,000 placed cells and eight SRAM macros at MAC_UNITS = 5 (the plan's Sizing section) | 77,020 placed cells (taps and fill aside), 68,827 synthesized; eight macros | 016, sign-off size | yes |
+| throughput 16 x U / 136 subcarriers a cycle, 625 M/s at MAC_UNITS = 5 | 625 M/s | 016, sign-off goals (bench capacity run) | yes |
+| outline frozen at 163.728 x 268.920 um (44,030 um2), 53% starting utilization | 44,030 um2; 52.7% at the floorplan, 56.98% with scan, tree, repair and taps | 016, sign-off goals, `make check-floorplan`, `make check-utilization` | yes |
+| routing clean, DRC, LVS | router markers 0, opens and shorts 0, DRC 0, LVS clean | 016, sign-off routing, drc, lvs | yes |
+| static IR drop at most 2% per rail, fed at the M8 strap crossings | 1.30% (9.07 mV) VDD, 1.40% (9.79 mV) VSS at 43.8 mW | 016, sign-off ir | yes |
+| SLVT at most 28% of cells | 0.9% | 016, vt_share check | yes |
+| bench, coverage 90% of lines and branches | every bench run passes; 100% lines, 99.4% branches | 016, sign-off bench, coverage | yes |
+| mutants, 26 of 30 and 14 of 20 in control logic | 29 of 30 and 20 of 20; survivor 26 listed below | 016, sign-off mutants | yes |
+| equivalence, RTL against layout, gate-level bench | pass | 016, sign-off equiv, rtl, gatesim | yes |
+| clock-domain crossings | 7 of 7 | 016, sign-off crossings | yes |
+| Liberty views within 5 ps or 2% of block STA, built and committed | pass, 808 arcs at each of SS, TT and FF | 016, `make check-views`, `make check-committed-views` | yes |
+| four copies stamp in a column | 282 of 282 twin pins meet in drawn metal; notches empty; stripes aligned; no new DRC class at the abutments | 016, `make check-column-layout` | yes |
+| timing broadcast, north pin to south pin, 3 cycles | 3 flops on every bit, and 3 cycles in every copy | 016, broadcast check, column test | yes |
+| scan: eight chains, shift through every chain | 7 x 1,095/1,096 core, 331 ring flops; shift passes on 9_final | 016, `tests/scan/run.sh 9_final` | yes |
+
+## Release 1.0
+
+Release 1.0 is the tree of commit 57108f0. Its release run, run 016
+(`runs/016-release.rst`), was
+`make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` on a fresh clone of commit
+57108f0 placed beside the project's folder (so the locked limits were
+compared), with an empty build folder: synthesis to GDS, the views, the
+sign-off command, the project checks (the stamped-column check among them)
+and the check of the committed views. Verdict: SIGNOFF PASS, 29 checks
+passed (lock, rebuilt and goals among them); 17 project checks passed. The commits
+after 57108f0 change only documents, run records, CI and the recorded figures.
+
+Delivered:
+
+| view | where |
+|---|---|
+| LEF abstract | `views/sounding_correlator.lef` (committed) |
+| Liberty at SS, TT and FF | `views/sounding_correlator_{ss,tt,ff}.lib` (committed) |
+| pin order | `views/pin_order.tsv` (committed) |
+| GDS, netlist, SPEF, SDC | `build/flow/views/` after `make views` (build products, not committed) |
+
+Each committed view opens with a line naming its generator and run 015, the run
+it was taken from; the sign-off command holds each to the one just built
+(`[[rebuilt]]`). The integration notes in `doc/` give the outline and
+stamping pitch, the pins, the port budgets, power and the column check.
+
+The `signoff` command is a tool the project needs: it is the project's
+sign-off, and only its verdict SIGNOFF PASS signs the design off.
+
+Open items, each with its reason:
+
+- The worst setup path at SS (+14.4 ps) still starts at the operand buffer's
+  slot pointer, which drives about 190 loads through four buffers into every
+  MAC unit's operand multiplexers. The RTL change for it was tried in two
+  forms after the freeze and not taken, because each raised the clock
+  insertion at SS toward or past 350 ps at global route (run record 015).
+- Mutant 26 (reset value 1 on accumulator bank 1's third-stage read flag)
+  survives: it changes nothing that reaches a port, and the bench may not
+  reach inside the design (the plan's Verification section). Mutant 20 is
+  caught since run 015 by test-mode reset pulses between rising edges.
+- No chip-level flat run of the four copies exists, so the hold that such a
+  run loses inside a copy is not measured; the block keeps +10.9 ps at FF.
+- The SRAMs have typical-only timing models, so every figure that rests on
+  their timing, and the memory power, is an estimate.
+- The stamped-column check runs the kit's KLayout deck on 2 um windows at the
+  abutment lines and at the block's own edges, not over the whole column
+  (estimated at about 20 CPU-hours).
+- In plain RTL simulation from all-ones or random starts, two RTL assertions
+  (in the leakage engine and the readout) fail at time 0; sign-off's RTL runs
+  start from zeros and its gate-level runs leave the assertions out, so no
+  sign-off check sees it.
+- `duplicates` lists repeated port lists and generate blocks in the RTL and
+  the testbenches; they are left as they are.
 
 ## Work items
 
@@ -59,15 +115,16 @@ Done:
 - Trial netlist: every unit and the eight macros at full size, the bench,
   mutants, coverage, and the flow to global placement in CI.
 - Second review of the plan: its five findings fixed (review table in `doc/`).
-- First full pass: scan, clock tree, routing, fill and GDS, the ECO stage on
-  the routed database, a whole sign-off run in both modes at every corner from
-  `make signoff` of a clean checkout (runs 012 and 013), the hand-off views
-  through make, coverage in CI, and the RTL freeze.
-- Sign-off pass: run 014, SIGNOFF PASS from a clean clone with the lock
-  applied, the outline frozen as fixed numbers.
+- First full pass: scan, clock tree, routing, fill and GDS, the ECO stage,
+  whole sign-off runs from `make signoff` of a clean checkout (runs 012 and
+  013), the views through make, coverage in CI, and the RTL freeze.
+- Closure: run 014, SIGNOFF PASS with the locked limits; run 015, the
+  margins at their causes (skew 82.7 to 41.0 ps, data slew 318 to 268 ps,
+  hold at FF 9.7 to 10.9 ps), SIGNOFF PASS.
+- Hand-off and release 1.0: the stamped-column check, the committed views,
+  the integration notes, mutant 20's test and the release run 016 (SIGNOFF PASS).
 
-Open: the margin work of run 015 and the release items, under "Open items"
-below.
+Open: the items under "Release 1.0" above.
 
 The RTL is **frozen** (see "RTL freeze" below). After the freeze an RTL
 change needs a reason from a report, a review or a failing test.
@@ -83,30 +140,10 @@ placed design to them (`make check-floorplan`, seen to fail on an outline
 shifted by one site). The outline was sized from the synthesized netlist and
 its macros at the specification's 53% starting utilization, rounded up to the
 site and row grid: they take 52.7% of the L (8,608 um2 of cells and
-11,331 um2 of SRAMs, run 013's floorplan stage). After scan, the clock tree,
-repair and taps, cells, taps and macros take 56.95% of the L (run 013,
-`make check-utilization`); that is the final figure, not the outline's
+11,331 um2 of SRAMs, the floorplan stage of runs 013 to 016). After scan, the
+clock tree, repair and taps, cells, taps and macros take 56.98% of the L
+(run 016, `make check-utilization`); that is the final figure, not the outline's
 basis.
-
-## Open items
-
-- Margins (run 015, on the commits after 47cabd2): the data slew of 318 ps
-  against 320 grows between global and detailed route on three long wires;
-  skew at the registers is 82.7 ps at SS; the worst setup path at SS
-  (+15.1 ps) is set by the fanout of the operand buffer's slot pointer; the
-  ECO stage read hold at FF on the `sc_index` inputs 1.5 ps higher than
-  sign-off, because it read the constraints before the parasitics. The fixes
-  are in the flow and not yet signed off.
-- A chip's flat run may read hold inside a copy a few picoseconds worse than
-  the block alone; no chip-level run exists here to measure it. A hold-buffer
-  ECO with incremental routing was tried and dropped (run record 013).
-- Mutants 20 and 26 survive in run 014. A bench test added after it catches
-  mutant 20 through the ports; mutant 26 changes nothing that reaches a port
-  (the plan's Verification section).
-- Release items: the stamped-column layout check, the committed views, the
-  integration notes and the release run.
-- `duplicates` lists repeated port lists and generate blocks in the RTL and
-  the testbenches; they are left as they are.
 
 ## How to run
 
@@ -117,9 +154,11 @@ command, which is the project's sign-off. Only its verdict SIGNOFF PASS signs
 the design off.
 
     bash .ci/run                 # the test command: lock, model, bench, coverage and mutants, flow to global placement
-    make gds                     # synthesis to the final database and GDS (build/flow), about 70 minutes on 8 threads (run 014)
+    make gds                     # synthesis to the final database and GDS (build/flow), about 60 minutes on 8 threads (run 015)
     make views                   # GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order
-    make signoff                 # all of the above, the sign-off command and the project checks (99 min, run 014)
+    make check-column-layout     # four copies of the final GDS stamped in a column
+    make unit-picture            # the layout picture by unit (build/flow/reports/units.png)
+    make signoff                 # all of the above, the sign-off command and the project checks (86 min, run 015)
     python3 -m pytest tests/test_model.py
     tests/column/run.sh          # four copies in a column
 

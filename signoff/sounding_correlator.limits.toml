@@ -13,6 +13,9 @@ top_supply_layer = "M7"        # the chip's M8 and M9 straps land on the M7 stri
 [power]
 macro_mw.fakeram7_2048x39 = 4.0
 macro_mw.fakeregfile_64x64 = 1.5
+mode = "func"                  # power on the whole workload run at TT, as for release 1.0
+workload = "test=workload"
+corner = "TT"
 
 [timing]
 max_delay_ns = 0.941           # crossings and asynchronous inputs: one core period
@@ -90,3 +93,25 @@ min = 625.0
 [[goal]]
 figure = "die_area_um2"
 max = 44030.0
+
+# Release 1.1, power and area recovery at the same clock, outline and function. Release 1.0
+# (run 016) gave 43.77 mW at TT on the workload run, 19.6 mW of it the SRAM estimates, and
+# 10,086 um2 of cells; its clock tree alone takes 7.56 mW. The bench, its vectors and the
+# power measurement above are locked with these goals.
+[[goal]]
+figure = "power_mw"
+max = 41.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9900.0
+
+# Recovery keeps the timing margins that release 1.0 signed off with: at least 10 ps of setup
+# at SS and of hold at FF, the ECO stage's own margins.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010

@@ -14,7 +14,7 @@ ODB_PYTHON = openroad -exit -no_init -threads $(NUM_THREADS) -python
 STAMP = python3 scripts/stamp.py
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all picture unit-picture clock-report clock-branches check-clock-branches-faults synth floorplan scan gplace place cts grt route eco final gds ci ci-flow check-stage check-floorplan check-floorplan-faults early macro-views clean FORCE
+.PHONY: all picture unit-picture power-estimate power-groups hold-slacks hold-correlation clock-report clock-branches check-clock-branches-faults synth floorplan scan gplace place cts grt route eco final gds ci ci-flow check-stage check-floorplan check-floorplan-faults early macro-views clean FORCE
 all: gds
 
 $(B)/kit/%.lib: $(LIB_DIR)/%.lib.gz
@@ -79,16 +79,17 @@ $(B)/6_1_cts.odb: $(B)/keys/cts
 	$(OPENROAD) -log $(B)/logs/6_1_cts.log flow/cts.tcl
 
 # Once the tree is built the chains are stitched again, flop by flop along each clock leaf.
-$(B)/keys/cts_repair: $(B)/6_1_cts.odb scripts/scan_stitch.py flow/common.tcl flow/cts_repair.tcl $(SDC_FILES) FORCE
+$(B)/keys/cts_repair: $(B)/6_1_cts.odb scripts/scan_stitch.py flow/common.tcl flow/hold_cells.tcl flow/cts_repair.tcl $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/6_cts.odb: $(B)/keys/cts_repair
 	$(ODB_PYTHON) -log $(B)/logs/6_2_stitch.log scripts/scan_stitch.py --by-leaf $(B)/6_1_cts.odb $(B)/6_2_stitch.odb
 	$(OPENROAD) -log $(B)/logs/6_3_repair.log flow/cts_repair.tcl
 
 grt: $(B)/7_1_grt.odb
-$(B)/keys/grt: $(B)/6_cts.odb flow/common.tcl flow/global_route.tcl $(SDC_FILES) FORCE
+$(B)/keys/grt: $(B)/6_cts.odb flow/common.tcl flow/clock_leaves.tcl flow/hold_cells.tcl flow/global_route.tcl $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/7_1_grt.odb: $(B)/keys/grt
+	$(OPENROAD) -log $(B)/logs/7_0_leaves.log flow/clock_leaves.tcl
 	$(OPENROAD) -log $(B)/logs/7_1_grt.log flow/global_route.tcl
 
 route: $(B)/7_route.odb
@@ -182,6 +183,32 @@ picture: $(B)/$(STAGE).odb
 # floorplan picture of the final database, cells coloured by unit
 unit-picture: $(B)/9_final.odb
 	$(ODB_PYTHON) scripts/render_units.py $< $(B)/reports/units.png
+
+# Power by group (clock tree, registers, logic, repair buffers, hold cells, macros) and hold cells
+# by sink, for a stage, at TT with a workload run's activity (sign-off's activity/activity.tcl):
+# make power-estimate STAGE=7_1_grt ACTIVITY=...   (POWER_SPEF=... reads a SPEF instead of the
+# placement estimate). make power-groups POWER_TABLE=<sign-off's power/instances.tsv> STAGE=9_final
+# groups sign-off's own table.
+power-estimate: $(B)/$(STAGE).odb | $(KIT_LIBS)
+	@test -f "$(ACTIVITY)" || { echo "power-estimate: ACTIVITY must name an activity.tcl"; exit 1; }
+	FLOW_CORNERS=tt STAGE=$(STAGE) ACTIVITY=$(ACTIVITY) POWER_SPEF=$(POWER_SPEF) OUT=$(B)/reports/power_$(STAGE).tsv \
+	  $(OPENROAD) -log $(B)/logs/power_$(STAGE).log flow/power_estimate.tcl > /dev/null
+	$(ODB_PYTHON) scripts/power_groups.py $< $(B)/reports/power_$(STAGE).tsv $(B)/reports/power_groups_$(STAGE).tsv
+power-groups: $(B)/$(STAGE).odb
+	@test -f "$(POWER_TABLE)" || { echo "power-groups: POWER_TABLE must name an instances.tsv"; exit 1; }
+	$(ODB_PYTHON) scripts/power_groups.py $< $(POWER_TABLE) $(B)/reports/power_groups_$(STAGE).tsv
+
+# Hold slack at FF by path class (flow/hold_slacks.tcl), and its change from global route to the
+# routed design: make hold-correlation (after make final)
+hold-slacks: $(B)/$(STAGE).odb | $(KIT_LIBS)
+	FLOW_CORNERS=ff STAGE=$(STAGE) OUT=$(B)/reports/hold_slacks_$(STAGE).tsv \
+	  $(if $(filter 9_final,$(STAGE)),HOLD_SPEF=$(B)/9_final.spef) \
+	  $(OPENROAD) -log $(B)/logs/hold_slacks_$(STAGE).log flow/hold_slacks.tcl > /dev/null
+hold-correlation: $(B)/7_1_grt.odb $(B)/9_final.odb | $(KIT_LIBS)
+	$(MAKE) -s hold-slacks STAGE=7_1_grt
+	$(MAKE) -s hold-slacks STAGE=9_final
+	python3 scripts/hold_correlation.py $(B)/reports/hold_slacks_7_1_grt.tsv $(B)/reports/hold_slacks_9_final.tsv \
+	  | tee $(B)/reports/hold_correlation.tsv
 
 clean:
 	rm -rf $(B)

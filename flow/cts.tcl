@@ -40,13 +40,17 @@ puts "detached [llength $macro_clock_pins] macro clock pins"
 
 # SLVT tree buffers, here and for the pin, SRAM and split buffers below: with LVT ones the
 # registers' insertion at SS was 352.9 ps against 350 (run 011), eight buffer stages deep. The
-# wire estimate for clock nets is M5's (flow/common.tcl). BUFx24 leaves carry clusters of up to
-# 24 flops within 50 um. The global router keeps a clock net on M4 and above only while it drives
-# no register, so a leaf is routed on M2 and M3 like a signal: leaves of 32 flops within 80 um
-# came to 170 um of wire there, with up to 99 ps of slew at TT (run 009).
+# wire estimate for clock nets is M5's (flow/common.tcl). Leaves carry clusters of up to 24 flops
+# within 50 um. The global router keeps a clock net on M4 and above only while it drives no
+# register, so a leaf is routed on M2 and M3 like a signal: leaves of 32 flops within 80 um came
+# to 170 um of wire there, with up to 99 ps of slew at TT (run 009).
+# Buffers are sized to their loads. Release 1.0 had BUFx24 leaves and levels (run 016: 613 of
+# them, 7.0 of the block's 24.3 mW of cell power at TT, 4.6 mW of it internal), for leaves of 10 to
+# 30 fF. Leaves are now BUFx8 and the levels above BUFx8 or BUFx12; the roots stay BUFx24, and the
+# global-route stage takes a leaf one size up where its clock slew needs it (flow/global_route.tcl).
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
-  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 -repair_clock_nets
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -sink_clustering_buffer BUFx8_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 -repair_clock_nets
 
 # The latency balancer pads the free tree and some gates with two or three buffers each, and
 # overshoots: the padded operand-buffer gates ended up 30 ps later than the other gated trees.

@@ -1,6 +1,7 @@
-# Global route, then repair against its parasitics
+# Global route, then repair against its parasitics (clock leaves sized by flow/clock_leaves.tcl)
 source flow/common.tcl
-load_stage $build/6_cts.odb
+source flow/hold_cells.tcl
+load_stage $build/7_0_leaves.odb
 set_propagated_clock [all_clocks]
 
 # The platform's routing reduction; pins are reached from M2 up, as in placement.
@@ -27,13 +28,23 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 150
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-# Hold at FF read 17 ps worse at sign-off than at global route, on input paths into the results
-# chain (run 009: +10.0 ps in the flow, -6.9 ps at sign-off). A margin of 20 ps ended a trial
-# global route at +18.1 ps, so 25 ps are asked for.
-repair_timing -hold -hold_margin 25 -allow_setup_violations
+# Hold margin: see flow/hold_cells.tcl for its classes. Hold at FF read 17 ps worse at sign-off
+# than at global route on input paths into the results chain in run 009; in run 016 the routed
+# design lost up to 12 ps on data inputs, 11 ps on SRAM inputs and 9 ps on scan links inside one
+# clock leaf, so 25 ps are asked for, and 32 ps on scan links between leaves.
+hold_repair 25
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+# Legalizing that repair and routing it again took hold at FF to 21.5 ps on one data input (a
+# trial of hold cells sized to the margin). One more hold round on the new estimate, which may
+# not spend setup, brings every endpoint back to the margin.
+estimate_parasitics -global_routing
+global_route -start_incremental
+hold_repair 25 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_hold.rpt
 
 estimate_parasitics -global_routing
 write_db $build/7_1_grt.odb

@@ -2,8 +2,9 @@ Design review
 =============
 
 Findings R1 to R12 come from the review of the plan before design work,
-cases S1 to S5 from a second review of the plan, and F1 from the first
-whole-block sign-off runs after the RTL freeze. Each row gives the failing
+cases S1 to S5 from a second review of the plan, F1 from the first
+whole-block sign-off runs after the RTL freeze, and P1 to P5 from the review
+of the plan for release 1.1 (power and area recovery). Each row gives the failing
 case, its severity, the fix taken into the specification, and the test or run
 that covers it. Where the
 covering test does not exist yet, the row says so.
@@ -169,3 +170,53 @@ covering test does not exist yet, the row says so.
        cells and raised the clock insertion at SS to 367 ps at global route
        (334 ps before), so it was not taken (run 015's record).
      - the class's slack at global route (run 015's record)
+   * - P1
+     - Power is measured over the whole workload run. A measurement over a
+       window of it (the busy part, or an idle stretch) would read another
+       figure, and a goal met on a window says nothing about the chip's
+       budget.
+     - medium
+     - The limits lock the measurement: mode ``func``, the workload run, TT,
+       no window, as for release 1.0. The flow's estimate at global route
+       (``make power-estimate``) uses the same run's activity.
+     - the release run's ``workload_ns`` (26,210 ns in runs 016, 017 and 018)
+   * - P2
+     - ``[[rebuilt]]`` holds the committed views to the built ones, and the
+       committed views are release 1.0's. A recovery run moves the clock
+       arcs, so its views cannot match them.
+     - medium
+     - A candidate run with ``--record`` builds the views; they are committed
+       with ``runs/signoff.csv``, and the release run, with ``--release`` on
+       that commit, must rebuild the same databases and pass ``rebuilt``.
+     - runs 017 (candidate) and 018 (release)
+   * - P3
+     - Hold margins in the flow were one figure for every path, set from the
+       worst class. Recovery that lowers them without the correlation by class
+       can leave hold under 10 ps at sign-off in one mode.
+     - high
+     - ``make hold-correlation`` reads hold at FF by class at global route
+       and on the routed design. The margin stays 25 ps, with 7 ps more on
+       scan links between clock leaves, the class that lost up to 21 ps;
+       hold cells are sized down to that margin. Hold at FF is read in both
+       modes.
+     - ``make hold-correlation`` on runs 016 and 017 (run record 017); sign-off
+       hold at FF in func and shift, +17.8 ps in runs 017 and 018
+   * - P4
+     - The goals rest on a what-if on release 1.0's tree-stage database
+       (BUFx24 leaves as BUFx8: 21.46 mW of cells; upper levels as BUFx12
+       as well: 21.00 mW), which redid no timing.
+     - medium
+     - Each change was judged at global route by a power estimate from the
+       workload run's activity, with timing, insertion and slew, before the
+       full run; the full run's power by group is recorded.
+     - run record 017: 21.23 mW of cells estimated at global route, 21.09 mW
+       at sign-off (40.70 mW in all)
+   * - P5
+     - Until the goals are met, main holds a design that fails them, and a
+       reader could take that for a regression of release 1.0.
+     - low
+     - The goals' rows stood in ``signoff/pending`` with release 1.0's
+       figures from the commit that copied the limits in, so main read
+       SIGNOFF OPEN on the goals alone; the rows go when a recorded run
+       meets them.
+     - commit 033e177 (rows in), c7e1473 (rows out), run 017

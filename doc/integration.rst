@@ -265,11 +265,14 @@ are bounded to one core period each way. Each port is registered next to its pin
 abutting copies meet the 941 ps period with the chip's clock arriving at both
 with the same latency. The chip's clock tree should deliver ``core_clk`` to
 the four copies with a skew small enough to keep the 8 ps of hold uncertainty.
-In run 016 the block's own insertion from the ``core_clk`` pin to its
-registers was 289.5 ps on average and 313.2 ps at most at SS, 229.8 and
-249.1 ps at TT, and 199.4 and 216.2 ps at FF (``make clock-report
-STAGE=9_final``), with 41.0, 32.6 and 30.1 ps of skew between the registers;
-``ring_clk`` reached its registers in 151.9, 114.0 and 95.1 ps on average.
+In release 1.1 (runs 017 and 018) the block's own insertion from the ``core_clk`` pin to its
+registers is 293.5 ps on average and 324.8 ps at most at SS, 228.2 and 255.2 ps
+at TT, and 193.8 and 218.4 ps at FF (``make clock-report STAGE=9_final``), with
+62.3, 53.2 and 47.5 ps of skew between the registers; in release 1.0 (run 016) it
+was 289.5 and 313.2 ps at SS, 229.8 and 249.1 ps at TT, and 199.4 and 216.2 ps
+at FF, with 41.0, 32.6 and 30.1 ps of skew. The mean, which the port budgets
+count from, moved by +4.0, -1.6 and -5.6 ps; the latest register by +11.6, +6.1
+and +2.2 ps.
 
 The block keeps a timing margin of its own for the chip's flat run: the ECO
 stage on the routed block asks for 10 ps of setup at SS and 10 ps of hold at
@@ -277,10 +280,51 @@ FF, by threshold-voltage swaps only (no wire moves), and times the port
 budgets as sign-off does. A flat run times a copy with the chip's clock, its
 neighbours' loads and its own wires together, and can read hold inside a copy
 a few picoseconds worse than the block alone; this project has no
-chip-level run, so that loss is not measured here. In run 016 sign-off read
-+14.4 ps of setup at SS and +10.9 ps of hold at FF, the latter between two
-registers (``u_channel_accumulator.u_bank_0.stage1_address[6]`` to a scan
-input of the results chain).
+chip-level run, so that loss is not measured here. In release 1.1 sign-off
+reads +11.6 ps of setup at SS and +17.8 ps of hold at FF, in func and shift
+(release 1.0: +14.4 and +10.9 ps); the worst hold is between two registers of
+the leakage scheduler (``g_unit[4].split[0]`` to ``split[1]``).
+
+Against release 1.0's views, the boundary arcs of release 1.1's views
+(``scripts/compare_views.py`` on the committed Liberty files, the range over the
+ports, clock to output at 2.88 fF) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` clock to output, release 1.0 (ps)
+     - release 1.1 (ps)
+     - ``core_clk`` input hold, release 1.0 (ps)
+     - release 1.1 (ps)
+     - ``core_clk`` input setup, release 1.0 (ps)
+     - release 1.1 (ps)
+   * - SS
+     - 357.6 to 663.8
+     - 355.9 to 678.4
+     - 39.4 to 172.2
+     - 55.5 to 172.1
+     - -170.5 to 142.8
+     - -166.7 to 142.9
+   * - TT
+     - 277.8 to 508.5
+     - 271.9 to 513.0
+     - 32.3 to 136.1
+     - 39.0 to 133.6
+     - -147.4 to 104.8
+     - -139.8 to 113.5
+   * - FF
+     - 235.7 to 434.7
+     - 226.8 to 420.1
+     - 34.0 to 121.7
+     - 31.9 to 117.2
+     - -136.2 to 84.4
+     - -123.9 to 100.4
+
+The earliest clock to output at FF, which the neighbouring copy's hold rests
+on, is 8.9 ps earlier than in release 1.0 (226.8 against 235.7 ps), and the
+latest at SS 14.6 ps later. A chip balanced against release 1.0's views should
+be timed again with release 1.1's.
 
 The timing broadcast takes exactly three core cycles through each copy, so
 copy k sees a command 3k cycles after copy 0. The results chain adds two
@@ -307,8 +351,15 @@ M7 stripes of the same net where they cross. The static drop analysis of the
 block feeds each net only at those crossings. The requirements give the block
 2% of the supply, and the chip's own drop in M8 and M9 adds to it, so the
 chip's grid needs its own share of the budget. Fed that way, the block's own
-drop in run 016 was 1.30% (9.07 mV) on VDD and 1.40% (9.79 mV) on VSS at
-43.8 mW at TT.
+drop in release 1.1 is 0.99% (6.91 mV) on VDD and 1.33% (9.32 mV) on VSS at
+40.7 mW at TT (release 1.0: 1.30% and 1.40% at 43.8 mW).
+
+For the chip's power budget, one copy takes 40.70 mW at TT, the average over
+the whole workload run (26,210 ns; sign-off's power check), and four copies
+162.8 mW. Of one copy's 40.70 mW, 19.60 mW are the SRAMs' estimates below and
+21.09 mW the cells: 4.84 mW the clock tree, 7.09 mW the registers, 7.33 mW the
+logic, 1.49 mW the repair buffers and 0.30 mW the hold cells (``make
+power-groups``). Release 1.0 took 43.77 mW a copy, 175.1 mW for four.
 
 The memory power in every analysis is the specification's estimate: 4 mW for
 each 2048 x 39 RAM and 1.5 mW for each 64 x 64 register file.

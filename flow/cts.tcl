@@ -46,8 +46,10 @@ puts "detached [llength $macro_clock_pins] macro clock pins"
 # to 170 um of wire there, with up to 99 ps of slew at TT (run 009).
 # Buffers are sized to their loads. Release 1.0 had BUFx24 leaves and levels (run 016: 613 of
 # them, 7.0 of the block's 24.3 mW of cell power at TT, 4.6 mW of it internal), for leaves of 10 to
-# 30 fF. Leaves are now BUFx8 and the levels above BUFx8 or BUFx12; the roots stay BUFx24, and the
-# global-route stage takes a leaf one size up where its clock slew needs it (flow/global_route.tcl).
+# 30 fF. The sink clusters' leaves are now BUFx8 and the levels BUFx8 or BUFx12, and the
+# global-route stage takes a leaf one size up where its clock slew needs it (flow/clock_leaves.tcl).
+# The gated trees that the tree builder builds without sink clusters still end in BUFx24 leaves
+# (176 of the 453 leaves in run 017), and the roots stay BUFx24.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_buffer BUFx8_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 -repair_clock_nets

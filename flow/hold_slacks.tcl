@@ -24,24 +24,9 @@ set block [ord::get_db_block]
 proc sta_name {iterm} {
   string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
-# the register whose output reaches this input through buffers and inverters only, or NULL
-proc source_register {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return NULL }
-    set driver NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq "NULL"} { return NULL }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF)} $master]} { return $inst }
-    if {![regexp {^(BUF|HB|INV)} $master]} { return NULL }
-    set iterm [$inst findITerm A]
-  }
-  return NULL
-}
+# source_register: the register whose output reaches an input through buffers and inverters only
+# (flow/hold_cells.tcl, which the hold repair uses for the same classes)
+source flow/hold_cells.tcl
 
 set out [open $::env(OUT) w]
 puts $out "pin\tclass\tslack_ps"

@@ -37,7 +37,8 @@ annotated pin upstream of it). On run 016's own databases the estimate read 24.4
 at global route and 24.10 mW on the routed design with its SPEF, against sign-off's 24.27 mW.
 
 Clock tree. Run 016's tree had 613 BUFx24 leaves and levels for leaves of 10 to 30 fF; 4.6 of
-its 7.0 mW were internal power. Trials at global route:
+its 7.0 mW were internal power. Trials at global route (insertion from ``make clock-branches
+STAGE=7_1_grt``; run 016's from run record 015, whose databases it repeats):
 
 .. list-table::
    :header-rows: 1
@@ -66,10 +67,16 @@ its 7.0 mW were internal power. Trials at global route:
      - 9,813
      - 37
      - not read
-   * - and levels BUFx8 or BUFx12 (this run)
+   * - and levels BUFx8 or BUFx12
      - 4.79 + 0.23
      - 21.23
      - 9,783
+     - 32
+     - 349.0
+   * - and 5 leaves sized up at global route (this run)
+     - 4.81 + 0.23
+     - 21.25
+     - 9,785
      - 32
      - 349.0
 
@@ -359,6 +366,118 @@ What moved, and why:
   port skew (19.3 ps against 47.05) and insertion (324.8 ps against 350) keep theirs. Balancing
   after the leaf sizing was not tried.
 - Data slew fell from 268.2 to 256.1 ps.
+
+Clock arrival at the registers by branch, at SS (``make clock-branches STAGE=9_final``; the
+earliest and latest register of each branch, in the order of this run's earliest):
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch (clock gate), SS
+     - registers
+     - run 016, ps
+     - run 017, ps
+   * - ``ring_clk``, ungated
+     - 339
+     - 148.2 to 156.0
+     - 146.7 to 154.3
+   * - ``g_mac[3].u_mac_unit.u_clock_gate``
+     - 279
+     - 289.2 to 305.7
+     - 262.5 to 274.9
+   * - ``g_mac[1].u_mac_unit.u_clock_gate``
+     - 279
+     - 277.6 to 301.3
+     - 270.8 to 284.8
+   * - ``core_clk``, ungated
+     - 2085
+     - 272.1 to 313.2
+     - 273.7 to 324.8
+   * - ``g_mac[4].u_mac_unit.u_clock_gate``
+     - 279
+     - 276.9 to 296.6
+     - 276.0 to 291.7
+   * - ``g_mac[0].u_mac_unit.u_clock_gate``
+     - 279
+     - 280.4 to 287.7
+     - 280.2 to 286.1
+   * - ``corr.gen_group[2].u_gate``
+     - 176
+     - 288.2 to 295.6
+     - 285.6 to 292.5
+   * - ``acc.u_bank_2.u_gate``
+     - 160
+     - 295.6 to 303.8
+     - 285.8 to 309.2
+   * - ``corr.gen_group[3].u_gate``
+     - 176
+     - 289.0 to 299.2
+     - 286.7 to 295.1
+   * - ``acc.u_bank_0.u_gate``
+     - 160
+     - 280.8 to 301.2
+     - 287.9 to 307.4
+   * - ``g_mac[2].u_mac_unit.u_clock_gate``
+     - 279
+     - 278.7 to 291.6
+     - 289.3 to 303.1
+   * - ``u_results_readout.u_clock_gate``
+     - 576
+     - 283.9 to 299.8
+     - 289.7 to 302.3
+   * - ``refgen.gen_channel[4].u_gate``
+     - 192
+     - 272.3 to 296.8
+     - 290.7 to 297.1
+   * - ``acc.u_bank_1.u_gate``
+     - 160
+     - 283.7 to 294.3
+     - 290.8 to 300.3
+   * - ``corr.gen_group[1].u_gate``
+     - 176
+     - 289.1 to 296.7
+     - 291.0 to 298.1
+   * - ``refgen.gen_channel[5].u_gate``
+     - 192
+     - 276.6 to 299.7
+     - 291.2 to 297.5
+   * - ``refgen.gen_channel[3].u_gate``
+     - 192
+     - 275.5 to 286.3
+     - 291.7 to 296.4
+   * - ``refgen.gen_channel[2].u_gate``
+     - 192
+     - 274.1 to 297.7
+     - 291.7 to 299.6
+   * - ``corr.u_estimate_gate``
+     - 320
+     - 290.5 to 302.1
+     - 291.8 to 302.8
+   * - ``opbuf.g_slot[0].u_clock_gate``
+     - 320
+     - 287.2 to 313.1
+     - 293.2 to 314.7
+   * - ``refgen.gen_channel[0].u_gate``
+     - 192
+     - 279.3 to 286.4
+     - 296.5 to 304.7
+   * - ``refgen.gen_channel[1].u_gate``
+     - 192
+     - 279.3 to 287.0
+     - 297.2 to 305.9
+   * - ``opbuf.g_slot[1].u_clock_gate``
+     - 320
+     - 287.5 to 305.7
+     - 297.7 to 323.2
+   * - ``opbuf.g_slot[2].u_clock_gate``
+     - 320
+     - 286.4 to 310.1
+     - 297.9 to 321.4
+   * - ``corr.gen_group[0].u_gate``
+     - 176
+     - 276.2 to 290.1
+     - 299.2 to 313.3
+
 
 Hold correlation of this run (``make hold-correlation``, the same windows)::
 

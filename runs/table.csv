@@ -17,3 +17,4 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,commit or tr
 015-margins,signoff,14.4,0.0,+10.9 (FF),0,0,21571,9807bd4; make signoff from a clean clone beside the project folder in 86 min; subtree padding (82 BUFx8) takes skew at SS from 82.7 to 41.0 ps; long wires split at global route (data slew 268 ps); SDC read after the parasitics; SIGNOFF PASS 28 checks; SS insertion 313.2
 016-release,signoff,14.4,0.0,+10.9 (FF),0,0,21571,57108f0; release run of release 1.0 in 94 min; committed views held to the built ones (rebuilt 5 of 5); drawn pin metal; column layout check passes; SIGNOFF PASS 29 checks; 17 project checks; databases identical to run 015
 017-power-area,signoff,11.6,0.0,+17.8 (FF),0,0,21269,c7e1473 (views of 7b3ea28 from it); make signoff --record from a clean clone beside the project folder in 103 min; BUFx8/BUFx12 clock leaves and levels sized to their loads (5 leaves sized up at global route); HB hold cells sized to the margin; 7 ps more hold margin on scan links between leaves; 40.70 mW and 9784.9 um2 of cells (goals 41.5 and 9900 met); SIGNOFF FAIL on rebuilt only (release 1.0 views); SS insertion 324.8
+018-release,signoff,11.6,0.0,+17.8 (FF),0,0,21269,7b3ea28; release run of release 1.1 (--release) from a clean clone beside the project folder in 108 min; rebuilt 5 of 5; record 16 of 16; SIGNOFF PASS 30 checks; 17 project checks; databases identical to run 017

@@ -10,7 +10,7 @@ identical copies in a column; the register ring, a timing broadcast and the
 results chain run from copy to copy through twin pins on the north and south
 edges.
 
-![floorplan by unit](runs/016-units.png)
+![floorplan by unit](runs/018-units.png)
 
 The picture shows the final layout of the release run with each cell coloured
 by its unit (`scripts/render_units.py`, `make unit-picture`). Subcarriers enter
@@ -27,36 +27,105 @@ lists every decisive run).
 
 ## Targets
 
-Figures from the release run, run 016 (see "Release 1.0"), whose sign-off
-figures equal those of run 015 (`runs/015-margins.rst`, `runs/signoff.csv`).
+Figures from the release run of release 1.1, run 018 (see "Release 1.1"),
+whose sign-off figures equal those of the candidate run 017
+(`runs/017-power-area.rst`, `runs/signoff.csv`).
 
 | target (the specification's) | measured | run | met |
 |---|---|---|---|
-| core clock 1.0625 GHz, setup at SS and FF, func and shift | +14.4 ps at SS (func), +718 ps in shift | 016, sign-off slack | yes |
-| hold at SS and FF, func and shift | +10.9 ps at FF (func and shift), +24.7 ps at TT, +30.3 ps at SS | 016, sign-off slack | yes |
-| clock insertion at most 350 ps at every corner | 313.2 ps at SS, 249.1 at TT, 216.2 at FF | 016, `make clock-report STAGE=9_final` | yes |
-| clock skew at the registers (no limit) | 41.0 ps at SS, 32.6 at TT, 30.1 at FF | 016, `make clock-branches STAGE=9_final` | -- |
-| clock slew at most 60 ps (TT) | 44.4 ps, 0 of 8,011 clock pins over | 016, sign-off clocks | yes |
-| port skew within the budget (47.05 ps) | 12.9 ps at SS, 11.1 at TT, 11.7 at FF | 016, sign-off clocks | yes |
-| slew at most 320 ps | 268.2 ps at SS, 0 pins over | 016, sign-off electrical | yes |
-| about 77,000 placed cells and eight SRAM macros at MAC_UNITS = 5 (the plan's Sizing section) | 77,020 placed cells (taps and fill aside), 68,827 synthesized; eight macros | 016, sign-off size | yes |
-| throughput 16 x U / 136 subcarriers a cycle, 625 M/s at MAC_UNITS = 5 | 625 M/s | 016, sign-off goals (bench capacity run) | yes |
-| outline frozen at 163.728 x 268.920 um (44,030 um2), 53% starting utilization | 44,030 um2; 52.7% at the floorplan, 56.98% with scan, tree, repair and taps | 016, sign-off goals, `make check-floorplan`, `make check-utilization` | yes |
-| routing clean, DRC, LVS | router markers 0, opens and shorts 0, DRC 0, LVS clean | 016, sign-off routing, drc, lvs | yes |
-| static IR drop at most 2% per rail, fed at the M8 strap crossings | 1.30% (9.07 mV) VDD, 1.40% (9.79 mV) VSS at 43.8 mW | 016, sign-off ir | yes |
-| SLVT at most 28% of cells | 0.9% | 016, vt_share check | yes |
-| bench, coverage 90% of lines and branches | every bench run passes; 100% lines, 99.4% branches | 016, sign-off bench, coverage | yes |
-| mutants, 26 of 30 and 14 of 20 in control logic | 29 of 30 and 20 of 20; survivor 26 listed below | 016, sign-off mutants | yes |
-| equivalence, RTL against layout, gate-level bench | pass | 016, sign-off equiv, rtl, gatesim | yes |
-| clock-domain crossings | 7 of 7 | 016, sign-off crossings | yes |
-| Liberty views within 5 ps or 2% of block STA, built and committed | pass, 808 arcs at each of SS, TT and FF | 016, `make check-views`, `make check-committed-views` | yes |
-| four copies stamp in a column | 282 of 282 twin pins meet in drawn metal; notches empty; stripes aligned; no new DRC class at the abutments | 016, `make check-column-layout` | yes |
-| timing broadcast, north pin to south pin, 3 cycles | 3 flops on every bit, and 3 cycles in every copy | 016, broadcast check, column test | yes |
-| scan: eight chains, shift through every chain | 7 x 1,095/1,096 core, 331 ring flops; shift passes on 9_final | 016, `tests/scan/run.sh 9_final` | yes |
+| core clock 1.0625 GHz, setup at SS and FF, func and shift, at least 10 ps | +11.6 ps at SS (func), +714.8 ps in shift | 018, sign-off slack and goals | yes |
+| hold at SS and FF, func and shift, at least 10 ps at FF | +17.8 ps at FF (func and shift), +34.4 ps at SS | 018, sign-off slack and goals | yes |
+| power at most 41.5 mW at TT, whole workload run | 40.70 mW (19.60 mW of it the SRAM estimates) | 018, sign-off power and goals | yes |
+| cell area at most 9,900 um2 | 9,784.9 um2 | 018, sign-off placement and goals | yes |
+| clock insertion at most 350 ps at every corner | 324.8 ps at SS, 255.2 at TT, 218.4 at FF | 018, `make clock-report STAGE=9_final` | yes |
+| clock skew at the registers (no limit) | 62.3 ps at SS, 53.2 at TT, 47.5 at FF | 018, `make clock-branches STAGE=9_final` | -- |
+| clock slew at most 60 ps (TT) | 45.8 ps | 018, sign-off clocks | yes |
+| port skew within the budget (47.05 ps) | 19.3 ps at SS | 018, sign-off clocks | yes |
+| slew at most 320 ps | 256.1 ps at SS | 018, sign-off electrical | yes |
+| about 77,000 placed cells and eight SRAM macros at MAC_UNITS = 5 (the plan's Sizing section) | 75,292 placed cells (taps and fill aside), 68,827 synthesized; eight macros | 018, sign-off size | yes |
+| throughput 16 x U / 136 subcarriers a cycle, 625 M/s at MAC_UNITS = 5 | 625 M/s | 018, sign-off goals (bench capacity run) | yes |
+| outline frozen at 163.728 x 268.920 um (44,030 um2), 53% starting utilization | 44,030 um2; 52.7% at the floorplan | 018, sign-off goals, `make check-floorplan`, `make check-utilization` | yes |
+| routing clean, DRC, LVS | router markers 0, DRC 0, LVS clean | 018, sign-off routing, drc, lvs | yes |
+| static IR drop at most 2% per rail, fed at the M8 strap crossings | 0.99% (6.91 mV) VDD, 1.33% (9.32 mV) VSS at 40.7 mW | 018, sign-off ir | yes |
+| SLVT at most 28% of cells | 0.9% | 018, vt_share check | yes |
+| bench, coverage 90% of lines and branches | every bench run passes; 100% lines, 99.4% branches | 018, sign-off bench, coverage | yes |
+| mutants, 26 of 30 and 14 of 20 in control logic | 29 of 30 and 20 of 20; survivor 26 listed below | 018, sign-off mutants | yes |
+| equivalence, RTL against layout, gate-level bench | pass | 018, sign-off equiv, rtl, gatesim | yes |
+| clock-domain crossings | 7 of 7 | 018, sign-off crossings | yes |
+| Liberty views within 5 ps or 2% of block STA, built and committed | pass at SS, TT and FF | 018, `make check-views`, `make check-committed-views` | yes |
+| four copies stamp in a column | 282 of 282 twin pins meet in drawn metal; notches empty; stripes aligned; no new DRC class at the abutments | 018, `make check-column-layout` | yes |
+| timing broadcast, north pin to south pin, 3 cycles | 3 flops on every bit, and 3 cycles in every copy | 018, broadcast check, column test | yes |
+| scan: eight chains, shift through every chain | shift passes on 9_final | 018, `tests/scan/run.sh 9_final` | yes |
+
+## Release 1.1
+
+Release 1.1 is the tree of commit 7b3ea28: power and area recovery at the same
+clock, outline, pins and function as release 1.0. Its release run, run 018
+(`runs/018-release.rst`), was `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`
+on a fresh clone of 7b3ea28 placed beside the project's folder (the locked
+limits of release 1.1 compared), with an empty build folder. Verdict:
+SIGNOFF PASS, 30 checks passed (lock, rebuilt 5 of 5, goals 6 of 6 and record among
+them), with nothing open; 17 project checks passed, the column check and the
+check of the committed views among them. Every database equals run 017's. The commits after 7b3ea28 change documents and run records, one
+comment in `flow/cts.tcl`, and the report script `flow/hold_slacks.tcl`, which
+now takes its path classes from `flow/hold_cells.tcl` (its table on run 017 is
+byte for byte the same); no stage's product changes.
+
+| figure | release 1.0 (run 016) | release 1.1 (run 018) |
+|---|---|---|
+| power at TT, whole workload run | 43.77 mW | 40.70 mW |
+| of it, clock tree and padding | 7.61 mW | 4.84 mW |
+| of it, hold cells | 0.62 mW | 0.30 mW |
+| cell area | 10,086.4 um2 | 9,784.9 um2 |
+| hold cells | 8,579 BUFx2, 625.4 um2 | 6,898 HB1xp67 to HB4xp67, 426.1 um2 |
+| placed cells | 77,020 | 75,292 |
+| setup at SS / hold at FF | +14.4 / +10.9 ps | +11.6 / +17.8 ps |
+| clock insertion at SS, latest register | 313.2 ps | 324.8 ps |
+
+How: the clock tree's leaves and levels are sized to their loads (BUFx8 and
+BUFx12 in place of BUFx24, with a leaf taken one size up at global route where
+its clock slew needs it); hold repair uses the kit's HB delay cells, each sized
+down to the margin; the hold margin has a class of its own for scan links
+between clock leaves, from the measured correlation between global route and
+the routed design. The RTL is unchanged. Run record 017 has the causes, the
+trials and the before-and-after table; review rows P1 to P5 are in the review
+table.
+
+Delivered: the LEF abstract, the Liberty models at SS, TT and FF and the pin
+order under `views/`, each opening with a line naming run 017, held by
+sign-off to the ones just built (`[[rebuilt]]`). The LEF and the pin order are
+release 1.0's apart from that line; the Liberty models moved (the integration
+notes compare their boundary arcs with release 1.0's).
+
+Open items, each with its reason:
+
+- 176 of the 453 clock leaves are still BUFx24, at the ends of the gated trees
+  that the tree builder builds without sink clusters. Sizing them is the next
+  step of the recovery; the goals are met without it.
+- Skew at the registers rose from 41.0 to 62.3 ps at SS: the padding balances
+  the branches on the tree stage's estimate, before the global-route stage
+  sizes leaves up. No limit binds it; setup gave 2.8 ps of it back.
+- The flow's wire capacitance at global route reads 20 to 40% above the
+  extraction, which is the loss of hold from global route to the routed design
+  (run record 017). The margins are set by class instead of at that cause.
+- The worst setup path at SS (+11.6 ps) still starts at the operand buffer's
+  slot pointer (review row F1).
+- The 990 short repair buffers of few loads were not checked one by one for
+  need.
+- Mutant 26 survives, as in release 1.0 (below).
+- No chip-level flat run; SRAM timing and power from typical-only models and
+  estimates; the column check runs the deck on windows only (as in release 1.0).
+- In plain RTL simulation from all-ones or random starts, two RTL assertions
+  fail at time 0 (as in release 1.0).
+- `duplicates` lists repeated port lists and generate blocks in the RTL and
+  the testbenches and one pair of same-shape loops in
+  `scripts/check_column_layout.py`; they are left as they are. It finds no
+  repetition that release 1.1's changes add.
 
 ## Release 1.0
 
-Release 1.0 is the tree of commit 57108f0. Its release run, run 016
+Release 1.0 is the tree of commit 57108f0, signed off against the limits of its
+day (before release 1.1's power and area goals). Its release run, run 016
 (`runs/016-release.rst`), was
 `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` on a fresh clone of commit
 57108f0 placed beside the project's folder (so the locked limits were
@@ -75,7 +144,8 @@ Delivered:
 | pin order | `views/pin_order.tsv` (committed) |
 | GDS, netlist, SPEF, SDC | `build/flow/views/` after `make views` (build products, not committed) |
 
-Each committed view opens with a line naming its generator and run 015, the run
+Release 1.0's views are those of the tree of 57108f0 (`views/` now holds release
+1.1's). Each opened with a line naming its generator and run 015, the run
 it was taken from; the sign-off command holds each to the one just built
 (`[[rebuilt]]`). The integration notes in `doc/` give the outline and
 stamping pitch, the pins, the port budgets, power and the column check.
@@ -124,7 +194,11 @@ Done:
 - Hand-off and release 1.0: the stamped-column check, the committed views,
   the integration notes, mutant 20's test and the release run 016 (SIGNOFF PASS).
 
-Open: the items under "Release 1.0" above.
+- Release 1.1, power and area recovery: run 017 met the power and cell-area
+  goals (40.70 mW, 9,784.9 um2) with every other check passing; its views were
+  committed, and release run 018 signed them off.
+
+Open: the items under "Release 1.1" above.
 
 The RTL is **frozen** (see "RTL freeze" below). After the freeze an RTL
 change needs a reason from a report, a review or a failing test.
@@ -141,9 +215,9 @@ shifted by one site). The outline was sized from the synthesized netlist and
 its macros at the specification's 53% starting utilization, rounded up to the
 site and row grid: they take 52.7% of the L (8,608 um2 of cells and
 11,331 um2 of SRAMs, the floorplan stage of runs 013 to 016). After scan, the
-clock tree, repair and taps, cells, taps and macros take 56.98% of the L
-(run 016, `make check-utilization`); that is the final figure, not the outline's
-basis.
+clock tree, repair and taps, cells, taps and macros take 56.18% of the L
+in release 1.1 (run 017, `make check-utilization`; 56.98% in release 1.0, run
+016); that is the final figure, not the outline's basis.
 
 ## How to run
 
@@ -154,11 +228,13 @@ command, which is the project's sign-off. Only its verdict SIGNOFF PASS signs
 the design off.
 
     bash .ci/run                 # the test command: lock, model, bench, coverage and mutants, flow to global placement
-    make gds                     # synthesis to the final database and GDS (build/flow), about 60 minutes on 8 threads (run 015)
+    make gds                     # synthesis to the final database and GDS (build/flow), about 63 minutes on 8 threads (run 017)
     make views                   # GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order
     make check-column-layout     # four copies of the final GDS stamped in a column
     make unit-picture            # the layout picture by unit (build/flow/reports/units.png)
-    make signoff                 # all of the above, the sign-off command and the project checks (86 min, run 015)
+    make signoff                 # all of the above, the sign-off command and the project checks (103 min, run 017)
+    make power-estimate STAGE=7_1_grt ACTIVITY=...   # power by group at TT from a workload run's activity, before routing
+    make hold-correlation        # hold at FF by path class, global route against the routed design
     python3 -m pytest tests/test_model.py
     tests/column/run.sh          # four copies in a column
 

@@ -14,7 +14,7 @@ ODB_PYTHON = openroad -exit -no_init -threads $(NUM_THREADS) -python
 STAMP = python3 scripts/stamp.py
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all picture unit-picture power-estimate power-groups hold-slacks hold-correlation clock-report clock-branches check-clock-branches-faults synth floorplan scan gplace place cts grt route eco final gds ci ci-flow check-stage check-floorplan check-floorplan-faults early macro-views clean FORCE
+.PHONY: all picture unit-picture spare-picture power-estimate power-groups hold-slacks hold-correlation clock-report clock-branches check-clock-branches-faults synth floorplan scan gplace place cts grt route eco final gds ci ci-flow check-stage check-floorplan check-floorplan-faults check-spares check-spares-faults early macro-views clean FORCE
 all: gds
 
 $(B)/kit/%.lib: $(LIB_DIR)/%.lib.gz
@@ -60,11 +60,13 @@ $(B)/3_scan.odb: $(B)/keys/scan
 	$(ODB_PYTHON) -log $(B)/logs/3_scan.log scripts/scan_swap.py $(B)/2_floorplan.odb $@
 
 gplace: $(B)/4_gplace.odb
-$(B)/keys/gplace: $(B)/3_scan.odb flow/common.tcl flow/gplace.tcl scripts/scan_stitch.py $(SDC_FILES) FORCE
+$(B)/keys/gplace: $(B)/3_scan.odb flow/common.tcl flow/gplace.tcl scripts/spare_cells.py scripts/scan_stitch.py $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/4_gplace.odb: $(B)/keys/gplace
 	$(OPENROAD) -log $(B)/logs/4_1_gplace.log flow/gplace.tcl
-	$(ODB_PYTHON) -log $(B)/logs/4_2_stitch.log scripts/scan_stitch.py $(B)/4_1_gplace.odb $@
+	$(ODB_PYTHON) -log $(B)/logs/4_2_spares.log scripts/spare_cells.py $(B)/4_1_gplace.odb $(B)/4_2_spares.odb \
+	  --report $(B)/reports/spares.tsv
+	$(ODB_PYTHON) -log $(B)/logs/4_3_stitch.log scripts/scan_stitch.py $(B)/4_2_spares.odb $@
 
 place: $(B)/5_place.odb
 $(B)/keys/place: $(B)/4_gplace.odb flow/common.tcl flow/place.tcl $(SDC_FILES) FORCE
@@ -73,7 +75,7 @@ $(B)/5_place.odb: $(B)/keys/place
 	$(OPENROAD) -log $(B)/logs/5_place.log flow/place.tcl
 
 cts: $(B)/6_cts.odb
-$(B)/keys/cts: $(B)/5_place.odb flow/common.tcl flow/cts.tcl flow/config.mk $(SDC_FILES) FORCE
+$(B)/keys/cts: $(B)/5_place.odb flow/common.tcl flow/cts.tcl flow/leaf_sizing.tcl flow/config.mk $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/6_1_cts.odb: $(B)/keys/cts
 	$(OPENROAD) -log $(B)/logs/6_1_cts.log flow/cts.tcl
@@ -86,7 +88,7 @@ $(B)/6_cts.odb: $(B)/keys/cts_repair
 	$(OPENROAD) -log $(B)/logs/6_3_repair.log flow/cts_repair.tcl
 
 grt: $(B)/7_1_grt.odb
-$(B)/keys/grt: $(B)/6_cts.odb flow/common.tcl flow/clock_leaves.tcl flow/hold_cells.tcl flow/global_route.tcl $(SDC_FILES) FORCE
+$(B)/keys/grt: $(B)/6_cts.odb flow/common.tcl flow/clock_leaves.tcl flow/leaf_sizing.tcl flow/hold_cells.tcl flow/global_route.tcl $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/7_1_grt.odb: $(B)/keys/grt
 	$(OPENROAD) -log $(B)/logs/7_0_leaves.log flow/clock_leaves.tcl
@@ -166,12 +168,32 @@ check-floorplan-faults: $(B)/4_gplace.odb
 	  then echo "fault $$fault: not caught"; exit 1; else echo "fault $$fault: caught"; fi; \
 	done
 
+# Spare cells: sets whole and tied, flops clocked and chained, every cell within 25 um of each kind.
+# make check-spares SPARE_STAGE=4_gplace; the planted faults run on the globally placed database.
+SPARE_STAGE ?= 9_final
+check-spares: $(B)/$(SPARE_STAGE).odb
+	$(ODB_PYTHON) scripts/check_spares.py $< --distances $(B)/reports/spare_distance_$(SPARE_STAGE).tsv
+
+SPARE_FAULTS = region:within untie:tie resize:resized unclock:clock unchain:chain
+check-spares-faults: $(B)/4_gplace.odb
+	@mkdir -p $(B)/logs
+	@for entry in $(SPARE_FAULTS); do \
+	  fault=$${entry%%:*}; word=$${entry#*:}; \
+	  $(ODB_PYTHON) scripts/check_spares.py $< --damage $$fault > $(B)/logs/spare_fault_$$fault.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep "^FAIL" $(B)/logs/spare_fault_$$fault.log | grep -q "$$word"; \
+	  then echo "fault $$fault: caught ($$(grep -m1 '^FAIL' $(B)/logs/spare_fault_$$fault.log))"; \
+	  else echo "fault $$fault: not caught (exit $$status)"; exit 1; fi; \
+	done
+
 early: $(B)/4_gplace.odb $(MACRO_VIEWS)
 	signoff run signoff/sounding_correlator.toml --early $(B)/4_gplace.odb
 
 # The flow's part of CI: synthesis to global placement, then the stage checks, the floorplan
 # check and its planted faults, and sign-off's early run.
 ci-flow: check-stage check-floorplan check-floorplan-faults early
+	$(MAKE) -s check-spares SPARE_STAGE=4_gplace
+	$(MAKE) -s check-spares-faults
 ci: ci-flow
 
 # layout picture of a stage's database: make picture STAGE=5_place
@@ -183,6 +205,10 @@ picture: $(B)/$(STAGE).odb
 # floorplan picture of the final database, cells coloured by unit
 unit-picture: $(B)/9_final.odb
 	$(ODB_PYTHON) scripts/render_units.py $< $(B)/reports/units.png
+
+# the same with the spare sets over faded units
+spare-picture: $(B)/9_final.odb
+	$(ODB_PYTHON) scripts/render_units.py $< $(B)/reports/spares.png --spares
 
 # Power by group (clock tree, registers, logic, repair buffers, hold cells, macros) and hold cells
 # by sink, for a stage, at TT with a workload run's activity (sign-off's activity/activity.tcl):

@@ -250,6 +250,76 @@ is in reset.
 Scan uses eight chains of SDFH flip-flops: chains 0 to 6 on ``core_clk`` and
 chain 7 on ``ring_clk``. The synchronizer flops stay out of the chains.
 
+Spare cells
+-----------
+
+A late functional fix must be possible in metal alone, so the base layers
+carry spare cells from the start. They are grouped in sets, and a set holds
+what a typical fix of a few gates needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - kind
+     - inputs held by
+   * - ``SDFHx1``
+     - state bit, scan flop like every other register
+     - ``TIELOx1`` (D only)
+   * - ``NAND2x1``
+     - two-input NAND
+     - ``TIEHIx1``
+   * - ``NOR2x1``
+     - two-input NOR
+     - ``TIELOx1``
+   * - two ``INVx1``
+     - inverters
+     - ``TIELOx1``
+   * - ``AOI22x1``
+     - complex gate (and-or-invert)
+     - ``TIEHIx1``
+   * - ``BUFx2``
+     - buffer
+     - ``TIELOx1``
+   * - ``TIELOx1``, ``TIEHIx1``
+     - tie cells, also constants for a fix
+     - --
+
+Every cell is LVT, the base library's threshold, and named
+``spare_<set>_<kind>``. Gate inputs are held by the set's tie cells and never
+by the rails, so that a fix only cuts and adds metal. Gate outputs have no
+net. Gates and tie cells are dont_touch, so that repair neither resizes,
+buffers nor removes them.
+
+The spare flop is a sink of the clock tree from the start and sits on a scan
+chain. Its SE is on ``scan_en`` and its clock on the clock of the registers
+around it (``ring_clk`` where most of the nearest registers are the ring
+node's, ``core_clk`` elsewhere). Only D is tied. A fix that uses it rewires D
+and adds a load on QN, touches no clock net and leaves the flop scan-testable.
+The flop is not dont_touch, because the tree builder cannot connect a
+dont_touch sink.
+
+Sets are created after global placement and legalized with the rest of the
+logic (``scripts/spare_cells.py``). Their number follows the logic: one set
+for about 1,400 cells, placed by k-means over the cells' positions, so dense
+regions get more, and then more sets wherever a cell is still over 18 um
+(Manhattan) from a set. Each set stands on a cell's position, so none lands in
+the notch or over a macro, and the strips beside the SRAM columns and the pin
+bands are covered like the rest. The 18 um leave room for the cells that the
+tree and repair add later and for the spread of a set when it is legalized.
+The scan stitcher, the tree and every repair step leave ``spare_*`` alone.
+
+``make check-spares`` holds the result: for every placed cell the Manhattan
+distance to the nearest spare of each kind is at most 25 um, every set is
+whole, unchanged and tied, and every spare flop is on a clock leaf, on
+``scan_en`` and on a chain.
+
+A metal-only fix takes the nearest free spares of the kinds it needs,
+disconnects their inputs from the tie nets, connects them and their outputs
+to the changed nets, and routes only those nets with every other wire held.
+It can neither add cells nor swap a threshold voltage, so the base keeps a
+timing margin of 10 ps plus the slack spread that such a reroute causes.
+
 Sizing
 ------
 

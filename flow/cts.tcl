@@ -46,10 +46,9 @@ puts "detached [llength $macro_clock_pins] macro clock pins"
 # to 170 um of wire there, with up to 99 ps of slew at TT (run 009).
 # Buffers are sized to their loads. Release 1.0 had BUFx24 leaves and levels (run 016: 613 of
 # them, 7.0 of the block's 24.3 mW of cell power at TT, 4.6 mW of it internal), for leaves of 10 to
-# 30 fF. The sink clusters' leaves are now BUFx8 and the levels BUFx8 or BUFx12, and the
-# global-route stage takes a leaf one size up where its clock slew needs it (flow/clock_leaves.tcl).
-# The gated trees that the tree builder builds without sink clusters still end in BUFx24 leaves
-# (176 of the 453 leaves in run 017), and the roots stay BUFx24.
+# 30 fF. The levels are BUFx8 or BUFx12, and every leaf is sized below on a global-routing
+# estimate, the gated trees' BUFx24 leaves too (176 of the 453 leaves in run 017), which the tree
+# builder builds without sink clusters. The roots stay BUFx24.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_buffer BUFx8_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 -repair_clock_nets
@@ -191,6 +190,38 @@ dict for {name entries} $macro_pins {
   incr index
 }
 
+# Leaf sizing
+# Every leaf starts as a BUFx8 and takes the next size up while its clock pins read more than
+# 56 ps of slew at SS on a global-routing estimate (sign-off's limit is 60 ps at TT, and SS reads
+# 1.13 times TT on the same tree). The router keeps leaves on M2 and M3, which the placement
+# estimate does not see. Branches are balanced after this, on the same estimate, so that the
+# padding sees the leaves' final sizes (release 1.1 padded before the global-route stage sized
+# leaves up, and skew rose from 41.0 to 62.3 ps at SS).
+source flow/leaf_sizing.tcl
+detailed_placement
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -congestion_iterations 50
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+proc reroute {} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+global_route -start_incremental
+puts "[reset_clock_leaves] clock leaves down to [lindex $leaf_sizes 0]"
+reroute
+for {set round 0} {$round < 3} {incr round} {
+  global_route -start_incremental
+  set resized [size_clock_leaves 56.0]
+  reroute
+  puts "clock leaf sizing round $round: $resized leaves one size up"
+  if {$resized == 0} break
+}
+puts "clock leaves by size: [leaf_size_counts]"
+
 # Subtree padding
 # The tree builder balances the free tree against the gated ones only coarsely. In run 013 the
 # free registers saw their clock from 229.8 to 301.1 ps at SS and the gated ones from 269.3 to
@@ -199,9 +230,6 @@ dict for {name entries} $macro_pins {
 # without passing that latest sink, and the tree is timed again after each round. One BUFx8 there
 # adds 21 to 37 ps at SS, so a subtree is shifted whole only while its latest sink stays 22 ps
 # clear of the block's.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 # Instance names in OpenDB carry escaped brackets, the timer's names do not.
 proc sta_pin {iterm} {
   sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -281,7 +309,7 @@ proc pad_plan {inst floor top step} {
 
 set pad_window 30.0
 set pad_step 22.0
-set pad_cell BUFx8_ASAP7_75t_SL
+set pad_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set root [[lindex [[$block findNet core_clk] getITerms] 0] getInst]
 set pads 0
 for {set round 0} {1} {incr round} {
@@ -296,14 +324,25 @@ for {set round 0} {1} {incr round} {
   }
   puts [format "padding round %d: sinks %.1f to %.1f ps, %d subtrees padded" $round $earliest $latest [llength $cells]]
   if {![llength $cells]} break
-  # insert_buffer appends a number to the names given.
+  # The pads are made in OpenDB: the resizer's insert_buffer stops with EST-0104 on a
+  # global-routing estimate once a second buffer goes in before the estimate is made again.
+  global_route -start_incremental
   foreach inst $cells {
+    set input [clock_input $inst]
+    set upstream [$input getNet]
+    set buffer [odb::dbInst_create $block $pad_master clkbuf_pad_$pads]
     lassign [$inst getLocation] x y
-    insert_buffer -load_pins [list [sta_pin [clock_input $inst]]] -buffer_cell $pad_cell \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_pad_$pads -net_name clknet_pad_$pads
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_pad_$pads]
+    $net setSigType CLOCK
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
     incr pads
   }
-  estimate_parasitics -placement
+  reroute
 }
 puts "$pads padding buffers"
 

@@ -35,6 +35,7 @@ check broadcast python3 scripts/check_broadcast.py build/flow/9_final.odb
 check scan_shift tests/scan/run.sh 9_final
 check column tests/column/run.sh
 check reset_xcheck tests/reset_xcheck/run.sh
+check spares make -s check-spares SPARE_STAGE=9_final
 check floorplan openroad -exit -no_init -threads "$threads" -python scripts/check_floorplan.py build/flow/9_final.odb
 check utilization make -s check-utilization
 check utilization_faults make -s check-utilization-faults

@@ -202,8 +202,13 @@ def extract(arguments):
     counts = collections.Counter()
     unknown = collections.Counter()
     macros = []
+    spares = collections.defaultdict(list)
     unplaced = 0
     for inst in block.getInsts():
+        spare = re.fullmatch(r"spare_(\d+)_\w+", inst.getName())
+        if arguments.spares and spare:
+            spares[spare.group(1)].append(box(inst.getBBox()))
+            continue
         unit = units[inst.getName()]
         if inst.getMaster().isBlock():
             macros.append({"box": box(inst.getBBox()), "label": macro_label(inst.getName())})
@@ -229,7 +234,8 @@ def extract(arguments):
         print(f"{unplaced} unplaced cells are not drawn")
 
     layout = {"design": block.getName(), "source": os.path.basename(arguments.source), "die": die, "notch": notch[0],
-              "macros": macros, "cells": cells, "bands": pin_bands(pins), "counts": counts}
+              "macros": macros, "cells": cells, "bands": pin_bands(pins), "counts": counts,
+              "spares": [spares[number] for number in sorted(spares, key=int)]}
     shapes = os.path.splitext(arguments.picture)[0] + ".json"
     os.makedirs(os.path.dirname(os.path.abspath(shapes)), exist_ok=True)
     with open(shapes, "w") as channel:
@@ -341,9 +347,14 @@ def draw(arguments):
     for index, key in enumerate(shades):
         share = index / max(len(shades) - 1, 1)
         colours[key] = tuple(round(low + (high - low) * share) for low, high in zip(dark, light))
+    # With spares drawn over them, the units are faded.
+    spare_sets = layout.get("spares", [])
     for key in [key for key, _, _ in GROUPS if key != "mac"] + shades:
         cells = db.Region([box(coordinates) for coordinates in layout["cells"].get(key, [])])
-        canvas.paint(cells, colours[key], gain=1.8, smooth=True)
+        colour = colours[key]
+        if spare_sets:
+            colour = tuple(round(channel + (0xff - channel) * 0.55) for channel in colour)
+        canvas.paint(cells, colour, gain=1.8, smooth=True)
 
     # MAC shades are close and every unit is placed in more than one cluster, so each cluster
     # holding a sixth or more of a unit's cells is named at the median of those cells.
@@ -388,6 +399,13 @@ def draw(arguments):
         canvas.paint(text(macro["label"], centre.x / step + size / 2, centre.y / step, size, rotate=True,
                           anchor="centre"), ink)
 
+    # spare sets: the cells in black over a white halo
+    spare_ink = (0x00, 0x00, 0x00)
+    for boxes in spare_sets:
+        cells = db.Region([box(coordinates) for coordinates in boxes])
+        canvas.paint(cells.sized(round(1.2 * scale * step)), (0xff, 0xff, 0xff))
+        canvas.paint(cells.sized(round(0.4 * scale * step)), spare_ink)
+
     # outline of the L
     die = db.Region(box(layout["die"])) - notch
     canvas.paint(die.sized(step) - die, (0x00, 0x00, 0x00))
@@ -419,7 +437,8 @@ def draw(arguments):
     y = top + 14
     canvas.paint(text(layout["design"], x, y, 14), ink)
     y += 20
-    canvas.paint(text(f"{layout['source']}, cells by unit", x, y, 9), ink)
+    caption = "cells by unit, spare sets" if spare_sets else "cells by unit"
+    canvas.paint(text(f"{layout['source']}, {caption}", x, y, 9), ink)
     y += 15
     canvas.paint(text(f"die {die_x2 - die_x1:.3f} x {die_y2 - die_y1:.3f} um", x, y, 9), ink)
     y += 24
@@ -466,6 +485,9 @@ def draw(arguments):
     y += 10
     entry(y, (0x40, 0x40, 0x40), f"SRAM macro ({len(layout['macros'])})", swatch="outline")
     y += 16
+    if spare_sets:
+        entry(y, spare_ink, "spare set", len(spare_sets))
+        y += 16
     entry(y, None, "notch", swatch="hatch")
     y += 16
     for layer in sorted({band["layer"] for band in layout["bands"]}):
@@ -490,6 +512,7 @@ parser.add_argument("source", help="placed database, or with --draw the shapes f
 parser.add_argument("picture")
 parser.add_argument("--draw", action="store_true")
 parser.add_argument("--pins", default=os.path.join(HERE, "..", "floorplan", "pin_order.tsv"))
+parser.add_argument("--spares", action="store_true", help="draw the spare sets over faded units")
 parser.add_argument("--planted-fault", action="store_true", help="move one pin of the pin order by a track")
 arguments = parser.parse_args()
 if arguments.draw:

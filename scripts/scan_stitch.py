@@ -157,7 +157,8 @@ for index, chain in enumerate(chains):
         tie_net = output.getNet()
         output.disconnect()
         output.connect(previous)
-        if tie_net is not None and not tie_net.getBTerms() and len(tie_net.getITerms()) == 1:
+        if tie_net is not None and not tie_net.getBTerms() and len(tie_net.getITerms()) == 1 \
+                and not tie_net.getITerms()[0].getInst().getName().startswith("spare_"):
             tie = tie_net.getITerms()[0].getInst()
             odb.dbInst_destroy(tie)
             odb.dbNet_destroy(tie_net)
@@ -166,7 +167,7 @@ for index, chain in enumerate(chains):
 # Repair buffers that fed only scan inputs now drive nothing.
 removed = 0
 while True:
-    idle = [inst for inst in block.getInsts() if is_buffer(inst) and not inst.getName().startswith(("clk", "clkentry"))
+    idle = [inst for inst in block.getInsts() if is_buffer(inst) and not inst.getName().startswith(("clk", "spare_"))
             and inst.findITerm("Y").getNet() is not None
             and not [iterm for iterm in inst.findITerm("Y").getNet().getITerms() if not iterm.isOutputSignal()]
             and not inst.findITerm("Y").getNet().getBTerms()]

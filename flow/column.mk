@@ -24,3 +24,48 @@ check-column-layout-faults:
 	  if [ $$status -ne 0 ] && grep -q "^FAIL  $$check:" $(B)/logs/column_fault_$$fault.log; \
 	  then echo "fault $$fault: caught ($$check)"; else echo "fault $$fault: not caught (exit $$status)"; exit 1; fi; \
 	done
+
+# Flat timing of the four copies from the final netlist and SPEF: make column-timing. It reads
+# them as they stand and builds nothing but the kit's Liberty.
+COLUMN_TIMING_THREADS ?= 4
+COLUMN_TIMING_NETLIST ?= $(B)/9_final.v
+COLUMN_TIMING_SPEF ?= $(B)/9_final.spef
+COLUMN_TIMING_LIBS = $(sort $(SS_LIBS) $(FF_LIBS) $(SS_DRIVER_LIB) $(FF_DRIVER_LIB))
+COLUMN_TIMING = /usr/bin/time -v sta -no_init -no_splash -threads $(COLUMN_TIMING_THREADS) -exit flow/column_timing.tcl
+
+# One session for each corner and mode: with several corners loaded, latencies mix.
+.PHONY: column-timing check-column-timing-faults
+column-timing: | $(COLUMN_TIMING_LIBS)
+	@mkdir -p $(B)/reports $(B)/logs
+	@rm -f $(B)/reports/column_timing_*
+	@status=0; for mode in func shift; do for corner in ss ff; do \
+	  log=$(B)/logs/column_timing_$${corner}_$$mode.log; \
+	  COLUMN_CORNER=$$corner COLUMN_MODE=$$mode COLUMN_NETLIST=$(COLUMN_TIMING_NETLIST) COLUMN_SPEF=$(COLUMN_TIMING_SPEF) \
+	    COLUMN_OUT=$(B)/column_timing/$${corner}_$$mode COLUMN_REPORTS=$(B)/reports/column_timing_$${corner}_$$mode \
+	    $(COLUMN_TIMING) > $$log 2>&1 || status=1; \
+	  grep -q "^column timing: passed" $$log || status=1; \
+	  echo "$$corner $$mode:"; grep -E "^(CHECK FAIL|column timing:|abutment|parasitics)|Elapsed|Maximum resident" $$log; \
+	done; done; \
+	{ printf "%-4s %-6s %-17s %-12s %9s %9s\n" corner mode paths place "setup ps" "hold ps"; \
+	  cat $(B)/reports/column_timing_*_slacks.txt; } > $(B)/reports/column_timing_summary.txt; \
+	cat $(B)/reports/column_timing_summary.txt; exit $$status
+
+# Each fault must fail for its own reason: the SPEF missing, one pair of the middle abutment left
+# open, and a chip tree with 400 ps of skew between copies (at SS in functional mode).
+check-column-timing-faults: | $(COLUMN_TIMING_LIBS)
+	@mkdir -p $(B)/logs
+	@for fault in missing_spef unjoined skew; do \
+	  spef=$(COLUMN_TIMING_SPEF); \
+	  case $$fault in \
+	    missing_spef) spef=$(B)/column_timing_faults/absent.spef; reason="input missing: $$spef";; \
+	    unjoined) reason="abutment of copy 1 and copy 2 joins 93 pairs";; \
+	    skew) reason="negative setup slack for results chain, copy 0 to 1";; \
+	  esac; \
+	  log=$(B)/logs/column_timing_fault_$$fault.log; \
+	  COLUMN_CORNER=ss COLUMN_MODE=func COLUMN_NETLIST=$(COLUMN_TIMING_NETLIST) COLUMN_SPEF=$$spef COLUMN_FAULT=$$fault \
+	    COLUMN_OUT=$(B)/column_timing_faults/$$fault COLUMN_REPORTS=$(B)/column_timing_faults/$$fault/column_timing \
+	    $(COLUMN_TIMING) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^CHECK FAIL: $$reason" $$log; \
+	  then echo "fault $$fault: caught ($$reason)"; else echo "fault $$fault: not caught (exit $$status)"; exit 1; fi; \
+	done

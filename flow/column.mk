@@ -47,7 +47,8 @@ column-timing: | $(COLUMN_TIMING_LIBS)
 	  echo "$$corner $$mode:"; grep -E "^(CHECK FAIL|column timing:|abutment|parasitics)|Elapsed|Maximum resident" $$log; \
 	done; done; \
 	{ printf "%-4s %-6s %-17s %-12s %9s %9s\n" corner mode paths place "setup ps" "hold ps"; \
-	  cat $(B)/reports/column_timing_*_slacks.txt; } > $(B)/reports/column_timing_summary.txt; \
+	  cat $(foreach session,ss_func ff_func ss_shift ff_shift,$(B)/reports/column_timing_$(session)_slacks.txt); \
+	} > $(B)/reports/column_timing_summary.txt; \
 	cat $(B)/reports/column_timing_summary.txt; exit $$status
 
 # Each fault must fail for its own reason: the SPEF missing, one pair of the middle abutment left

@@ -189,14 +189,14 @@ read_verilog $column_netlist
 link_design ${top}_column
 
 # joined pairs, counted on the linked column: both twins on one net, one driving the other
-proc group_of {pin} {
-  switch -glob $pin {
-    timing_* { return "timing broadcast" }
-    result_out_ready - result_in_ready { return "ready" }
-    result_* { return "results chain" }
-    ring_* { return "ring" }
+proc group_of {south_pin} {
+  switch -glob $south_pin {
+    timing_out* { return "timing broadcast" }
+    result_out_ready { return ready }
+    result_out_* { return "results chain" }
+    ring_out_* { return ring }
   }
-  error "no group for $pin"
+  error "no group for $south_pin"
 }
 set receivers {}
 set report [open ${reports}_joins.txt w]
@@ -283,10 +283,7 @@ set_case_analysis 0 [get_ports result_in_valid]
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {copy*_scan_en copy*_test_mode}]
 } else {
-  # Shift leaves scan_en and test_mode free. With scan_en at 1 OpenSTA passes no edge through
-  # the clock gates and most registers and every SRAM would go unclocked; both arms of each
-  # scan and test mux are timed instead.
-  set_case_analysis 1 [get_ports {copy*_core_rst_n copy*_ring_rst_n}]
+  set_case_analysis 1 [get_ports {copy*_scan_en copy*_test_mode copy*_core_rst_n copy*_ring_rst_n}]
 }
 
 # boundary and on-chip variation as in the block's own constraints
@@ -352,6 +349,14 @@ foreach copy $copies {
 
 foreach name [lsort [array names ::clock_arrival::chosen]] {
   puts "budgets of [lindex [split $name ,] 0] count from [lindex [split $name ,] 1]"
+}
+
+# Shift then frees scan_en and test_mode, as the flow's stage check does, once the budgets have
+# counted from the same registers as the block's own. With scan_en at 1 OpenSTA passes no edge
+# through the clock gates and most registers and every SRAM would go unclocked, so both arms of
+# each scan and test mux are timed instead.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports {copy*_scan_en copy*_test_mode}]
 }
 
 # every endpoint clocked and constrained
@@ -443,7 +448,7 @@ foreach row $rows {
 }
 close $table
 
-# overall worst, so that no path falls outside the groups above
+# overall worst, for any path outside the groups above
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts "worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps"

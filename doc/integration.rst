@@ -431,6 +431,161 @@ inside the edge. Without them the twins of abutted copies met only on the pin
 layer, with 0.888 um of no drawn metal between them, and the check's "drawn
 pins" item fails, as it did on the GDS of run 014.
 
+Column timing
+-------------
+
+``make column-timing`` times the four copies flat in OpenSTA, from the final
+netlist and SPEF. A column top holds four instances of the netlist, ``copy0``
+at the top to ``copy3``, and the SPEF is read under each instance. At every
+abutment the twins of the pin-order file (a north pin and the south pin at the
+same layer and position) are joined, and the port directions decide which
+copy drives. The ring, the timing broadcast and the results chain run south,
+and ``result_in_ready`` of copy k + 1 drives ``result_out_ready`` of copy k.
+The run counts the joined pairs on the linked column and needs all 94 at each
+of the three abutments. The pins meet without a wire, so each joined net is
+read as the two copies' extracted halves linked with no resistance, and a
+driver sees the wire and the load of the copy beside it. Copy 0's north pins,
+the last copy's south pins and the west pins of every copy become the
+column's own ports, and copy 0's ``result_in_valid`` is held at 0.
+
+The column's own ports keep the budgets of Timing at the boundary, each
+counted from the mean clock arrival in its own copy, with the block's port
+driver and load, its derates and its crossing constraints. Each session loads
+one corner, and SS and FF are timed in the functional and the scan shift
+mode. In shift, ``scan_en`` and ``test_mode`` are held at 1 while the port
+budgets are set, as in the block's constraints, and are then freed, as in the
+flow's stage check, because OpenSTA passes no clock edge through a clock gate
+whose scan enable is held at 1. Paths that start at these two pins are not
+timed, since they are static while shifting.
+
+The run assumes that the chip delivers ``core_clk`` and ``ring_clk`` to the
+clock pins of the four copies within 20 ps of each other, each pin driven as
+in the block's constraints. The chip's insertion up to the pins is common to
+every path here and is taken as 0. Each copy's clock pins are timed as clocks
+of their own with the block's waveforms, so paths between copies are
+synchronous, and the 20 ps is added to the block's uncertainty on every path
+between copies (48 ps of setup and 28 ps of hold on ``core_clk``). The copies
+share no point of their own trees, so on such a path each tree, about 290 ps
+at SS, carries the full derate. Port budgets inside a copy are unchanged,
+because they count from that copy's own registers.
+
+The run fails on fewer than 94 joined pairs at an abutment, a missing netlist
+or SPEF, an unclocked or unconstrained endpoint, a driver with loads and no
+extracted wire, and any negative slack. ``make check-column-timing-faults``
+runs it with the SPEF missing, with one pair between copies 1 and 2 left open,
+and with 400 ps of skew between copies, and each run must fail for its own
+reason. The run does not count the broadcast's three registers. Every copy is
+the same netlist, and the project's broadcast check holds that count on it.
+
+On release 1.1's databases, rebuilt from commit 4326ac6, every session
+passes. The paths between copies read the same at all three abutments, so
+each group is given once. Slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - paths
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - functional
+     - inside copies 0 to 2
+     - +11.6
+     - +33.9
+     - +222.5
+     - +17.8
+   * - functional
+     - inside copy 3
+     - +11.6
+     - +33.9
+     - +181.7
+     - +17.8
+   * - functional
+     - results chain, copy k to k + 1
+     - +95.0
+     - +167.7
+     - +415.2
+     - +65.2
+   * - functional
+     - ready, copy k + 1 to k
+     - +50.6
+     - +246.5
+     - +362.0
+     - +122.2
+   * - functional
+     - ring, copy k to k + 1
+     - +8,852.8
+     - +257.4
+     - +9,185.2
+     - +155.0
+   * - functional
+     - timing broadcast, copy k to k + 1
+     - +534.0
+     - +134.6
+     - +712.5
+     - +51.6
+   * - scan shift
+     - inside every copy
+     - +591.7
+     - +33.3
+     - +737.1
+     - +17.8
+   * - scan shift
+     - results chain
+     - +9,154.0
+     - +167.7
+     - +9,474.2
+     - +65.2
+   * - scan shift
+     - ready
+     - +9,109.6
+     - +246.5
+     - +9,421.5
+     - +122.2
+   * - scan shift
+     - ring
+     - +8,852.8
+     - +257.4
+     - +9,185.2
+     - +155.0
+   * - scan shift
+     - timing broadcast
+     - +9,593.0
+     - +134.6
+     - +9,771.5
+     - +51.6
+
+Inside every copy the worst paths are the block's own, at sign-off's figures:
++11.6 ps of setup at SS in functional mode, into
+``g_mac[4].u_mac_unit.first_i[4]``, and +17.8 ps of hold at FF in both modes,
+from ``g_unit[4].split[0]`` to ``split[1]``. No hold inside a copy reads worse
+than the block's own, because each copy's clock pin is driven as in the
+block's constraints and the joined nets carry only paths between copies. Copy 3 reads +181.7 ps of setup at FF against
++222.5 ps in the others because its ``result_out_ready`` is a column port
+with the block's 423 ps budget, while in copies 0 to 2 the copy below drives
+that pin. The hold at SS in functional mode, +33.9 ps from ``scan_in[2]``, is
+0.3 ps above the final stage's own report, which loads SS and FF together and
+so counts the port budgets from another register.
+
+Between copies the tightest paths are the handshakes of the results chain.
+``result_out_valid`` and ``result_in_ready`` are decoded from each side's
+count and reset, and the receiving side gates its registers with them, so a
+valid or ready path crosses logic in both copies. At SS the valid path keeps
++95.0 ps into ``in_data`` of copy k + 1, and the ready path +50.6 ps from the
+reset synchronizer of copy k + 1 into ``result_out_data`` of copy k. The
+budgets alone would not show this, because each side may take 490 ps of the
+913 ps left after the setup uncertainty. The worst hold between copies is the
+broadcast's +51.6 ps at FF. Beyond the 20 ps assumed, the column therefore
+keeps about 50 ps of skew between copies in hand for setup and for hold. The
+joined nets are short. ``result_out_valid``, for example, has 0.18 fF of wire
+from one copy's output buffer to the next copy's input hold buffer, against
+the 10 fF that the block's constraints put on each output.
+
+Each session takes about 2 minutes and 3.2 GB with 4 threads, and the four
+sessions about 7.5 minutes.
+
 Hand-off views
 --------------
 
@@ -480,9 +635,10 @@ The views leave out the following, and the chip must allow for it:
 
 - The SRAMs have typical-only timing models, so they carry a 10% derate at
   every corner, and every figure that rests on their timing is an estimate.
-- No chip-level flat run of the four copies exists. Hold inside a copy can
-  read a few picoseconds worse there than in the block alone, which the
-  block's own hold margin is meant to cover.
+- The flat run of the four copies (see Column timing) takes the chip's clock
+  at the copies' pins to within 20 ps and has no wire between copies. A chip
+  tree with more skew between copies than that run leaves in hand, or any
+  wire or buffer between them, must be timed again in the chip's own run.
 - The models leave out the derates and the port loads, and their setup and
   hold arcs are not derated by the chip's cell derate (see Timing models).
 - The memory power is the specification's estimate, not a characterized

@@ -361,7 +361,7 @@ if {$mode eq "shift"} {
 
 # every endpoint clocked and constrained
 with_output_to_variable problems {
-  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
 set problems [string trim $problems]
 if {$problems ne ""} {

@@ -473,8 +473,8 @@ The run fails on fewer than 94 joined pairs at an abutment, a missing netlist
 or SPEF, an unclocked or unconstrained endpoint, a driver with loads and no
 extracted wire, and any negative slack. ``make check-column-timing-faults``
 runs it with the SPEF missing, with one pair between copies 1 and 2 left open,
-and with 400 ps of skew between copies, and each run must fail for its own
-reason. The run does not count the broadcast's three registers. Every copy is
+with the two halves of every joined net read apart, and with 400 ps of skew
+between copies, and each run must fail for its own reason. The run does not count the broadcast's three registers. Every copy is
 the same netlist, and the project's broadcast check holds that count on it.
 
 On release 1.1's databases, rebuilt from commit 4326ac6, every session

@@ -52,14 +52,16 @@ column-timing: | $(COLUMN_TIMING_LIBS)
 	cat $(B)/reports/column_timing_summary.txt; exit $$status
 
 # Each fault must fail for its own reason: the SPEF missing, one pair of the middle abutment left
-# open, and a chip tree with 400 ps of skew between copies (at SS in functional mode).
+# open, the two halves of each joined net read apart, and a chip tree with 400 ps of skew between
+# copies (at SS in functional mode).
 check-column-timing-faults: | $(COLUMN_TIMING_LIBS)
 	@mkdir -p $(B)/logs
-	@for fault in missing_spef unjoined skew; do \
+	@for fault in missing_spef unjoined unlinked skew; do \
 	  spef=$(COLUMN_TIMING_SPEF); \
 	  case $$fault in \
 	    missing_spef) spef=$(B)/column_timing_faults/absent.spef; reason="input missing: $$spef";; \
 	    unjoined) reason="abutment of copy 1 and copy 2 joins 93 pairs";; \
+	    unlinked) reason="0 unannotated drivers with loads and [1-9][0-9]* partially annotated drivers";; \
 	    skew) reason="negative setup slack for results chain, copy 0 to 1";; \
 	  esac; \
 	  log=$(B)/logs/column_timing_fault_$$fault.log; \

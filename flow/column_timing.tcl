@@ -242,7 +242,10 @@ if {$failures > 0} {
   exit 1
 }
 
-read_spef $column_spef
+# planted fault: the copies' halves of every column net left apart
+if {$fault ne "unlinked"} {
+  read_spef $column_spef
+}
 foreach copy $copies {
   read_spef -path copy$copy $spef
 }

@@ -14,7 +14,7 @@ ODB_PYTHON = openroad -exit -no_init -threads $(NUM_THREADS) -python
 STAMP = python3 scripts/stamp.py
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all picture unit-picture power-estimate power-groups hold-slacks hold-correlation clock-report clock-branches check-clock-branches-faults synth floorplan scan gplace place cts grt route eco final gds ci ci-flow check-stage check-floorplan check-floorplan-faults early macro-views clean FORCE
+.PHONY: all picture unit-picture power-estimate power-groups hold-slacks hold-correlation wire-correlation clock-report clock-branches check-clock-branches-faults synth floorplan scan gplace place cts grt route eco final gds ci ci-flow check-stage check-floorplan check-floorplan-faults early macro-views clean FORCE
 all: gds
 
 $(B)/kit/%.lib: $(LIB_DIR)/%.lib.gz
@@ -209,6 +209,21 @@ hold-correlation: $(B)/7_1_grt.odb $(B)/9_final.odb | $(KIT_LIBS)
 	$(MAKE) -s hold-slacks STAGE=9_final
 	python3 scripts/hold_correlation.py $(B)/reports/hold_slacks_7_1_grt.tsv $(B)/reports/hold_slacks_9_final.tsv \
 	  | tee $(B)/reports/hold_correlation.tsv
+
+# Wire parasitics of global route's estimates against the routed design's extraction, by layer, cut
+# layer and net class, and setup and data slew at SS from global route to the routed design:
+# make wire-correlation (after make final)
+WIRE_GRT = $(B)/reports/wire_7_1_grt
+WIRE_FINAL = $(B)/reports/wire_9_final
+wire-correlation: $(B)/7_1_grt.odb $(B)/9_final.odb $(B)/9_final.spef | $(KIT_LIBS)
+	@mkdir -p $(B)/reports $(B)/logs
+	FLOW_CORNERS=ss STAGE=7_1_grt PREFIX=$(WIRE_GRT) \
+	  $(OPENROAD) -log $(B)/logs/wire_7_1_grt.log flow/wire_correlation.tcl > /dev/null
+	FLOW_CORNERS=ss STAGE=9_final PREFIX=$(WIRE_FINAL) WIRE_SPEF=$(B)/9_final.spef \
+	  $(OPENROAD) -log $(B)/logs/wire_9_final.log flow/wire_correlation.tcl > /dev/null
+	$(ODB_PYTHON) -log $(B)/logs/wire_lengths.log scripts/wire_lengths.py $(B)/9_final.odb $(WIRE_FINAL).wires.tsv > /dev/null
+	python3 scripts/wire_correlation.py $(WIRE_GRT) $(WIRE_FINAL) $(B)/9_final.spef \
+	  $(B)/reports/wire_correlation.tsv $(B)/reports/timing_correlation.tsv
 
 clean:
 	rm -rf $(B)

@@ -217,11 +217,12 @@ WIRE_GRT = $(B)/reports/wire_7_1_grt
 WIRE_FINAL = $(B)/reports/wire_9_final
 wire-correlation: $(B)/7_1_grt.odb $(B)/9_final.odb $(B)/9_final.spef | $(KIT_LIBS)
 	@mkdir -p $(B)/reports $(B)/logs
-	FLOW_CORNERS=ss STAGE=7_1_grt PREFIX=$(WIRE_GRT) \
-	  $(OPENROAD) -log $(B)/logs/wire_7_1_grt.log flow/wire_correlation.tcl > /dev/null
-	FLOW_CORNERS=ss STAGE=9_final PREFIX=$(WIRE_FINAL) WIRE_SPEF=$(B)/9_final.spef \
-	  $(OPENROAD) -log $(B)/logs/wire_9_final.log flow/wire_correlation.tcl > /dev/null
-	$(ODB_PYTHON) -log $(B)/logs/wire_lengths.log scripts/wire_lengths.py $(B)/9_final.odb $(WIRE_FINAL).wires.tsv > /dev/null
+	FLOW_CORNERS=ss STAGE=7_1_grt PREFIX=$(WIRE_GRT) $(OPENROAD) flow/wire_correlation.tcl \
+	  > $(B)/logs/wire_7_1_grt.log 2>&1 || { tail -n 3 $(B)/logs/wire_7_1_grt.log; exit 1; }
+	FLOW_CORNERS=ss STAGE=9_final PREFIX=$(WIRE_FINAL) WIRE_SPEF=$(B)/9_final.spef $(OPENROAD) flow/wire_correlation.tcl \
+	  > $(B)/logs/wire_9_final.log 2>&1 || { tail -n 3 $(B)/logs/wire_9_final.log; exit 1; }
+	$(ODB_PYTHON) scripts/wire_lengths.py $(B)/9_final.odb $(WIRE_FINAL).wires.tsv \
+	  > $(B)/logs/wire_lengths.log 2>&1 || { tail -n 3 $(B)/logs/wire_lengths.log; exit 1; }
 	python3 scripts/wire_correlation.py $(WIRE_GRT) $(WIRE_FINAL) $(B)/9_final.spef \
 	  $(B)/reports/wire_correlation.tsv $(B)/reports/timing_correlation.tsv
 

@@ -191,6 +191,7 @@ def wire_tables(stage, routed, routed_spef, out):
             fail(f"{stage}.rc.tsv has no row for {name}")
     segments = read_segments(f"{stage}.segments", flow_rc["dbu_per_um"][0])
     wires = read_wires(f"{routed}.wires.tsv")
+    routed_pins = {row[0]: row[1] for row in read_table(f"{routed}.wires.tsv", ["net", "pins"] + CUTS + LAYERS)}
     columns = ["net", "kind", "loads", "slew_ps"]
     stage_nets = {row[0]: row for row in read_table(f"{stage}.nets.tsv", columns)}
     routed_nets = {row[0]: row for row in read_table(f"{routed}.nets.tsv", columns)}
@@ -208,33 +209,80 @@ def wire_tables(stage, routed, routed_spef, out):
     def dot(values, weights):
         return sum(value * weight for value, weight in zip(values, weights))
 
-    # extraction against routed length by layer; the vias' share of resistance at the kit's ohms a cut
-    cap_fit, cap_explained = fit([wires[name][1] for name in common], [extracted[name][0] for name in common])
-    res_fit, res_explained = fit([wires[name][1] for name in common],
-                                 [extracted[name][3] - dot(wires[name][0], cut_res) for name in common])
+    # Fits leave out the clock trunk: its upper levels carry the tree builder's non-default rule,
+    # which no layer value can follow. Routed resistance is fitted less the vias, at the kit's ohms a cut.
+    fitted = [name for name in common if routed_nets[name][1] != "clock trunk"]
+    cap_fit, cap_explained = fit([wires[name][1] for name in fitted], [extracted[name][0] for name in fitted])
+    res_fit, res_explained = fit([wires[name][1] for name in fitted],
+                                 [extracted[name][3] - dot(wires[name][0], cut_res) for name in fitted])
+
+    # Global route's estimate adds a wire from each pin to its gcell's centre, on M2 for the cells'
+    # M1 pins, with a via of its own; the routed design has neither. Fitted on global route's own
+    # lengths, M2 takes that wire too, and resistance takes the vias that global route leaves out.
+    # Resistance is fitted on nets of 10 um and more, because that of a shorter net sits in its
+    # pins' vias and does not change a delay.
+    pin_wire = {name: (global_routing[name][0] - dot(segments[name][1], flow_cap)) / flow_cap[1] for name in common}
+    pin_res = {name: global_routing[name][3] - dot(segments[name][1], flow_res) - dot(segments[name][0], cut_res)
+               - pin_wire[name] * flow_res[1] for name in common}
+    geometry = {}
+    for name in fitted:
+        lengths = list(segments[name][1])
+        lengths[1] += pin_wire[name]
+        geometry[name] = lengths
+    longer = [name for name in fitted if sum(wires[name][1]) >= 10]
+    grt_cap, grt_cap_explained = fit([geometry[name] for name in fitted], [extracted[name][0] for name in fitted])
+    grt_res, grt_res_explained = fit([geometry[name] for name in longer],
+                                     [extracted[name][3] - dot(segments[name][0], cut_res) - pin_res[name] for name in longer])
+
     single = collections.defaultdict(list)
-    for name in common:
+    for name in fitted:
         total = sum(wires[name][1])
         for layer, length in zip(LAYERS, wires[name][1]):
             if length >= 10 and length >= 0.9 * total:
                 single[layer].append(extracted[name][0] / total)
 
+    pins = sum(int(routed_pins[name]) for name in common)
     out.write(f"# {len(common)} nets routed at global route and in the routed design and in every table "
-              f"({len(routed_nets)} nets routed, {len(stage_nets)} at global route)\n")
-    out.write(f"# extraction fitted by least squares against routed length by layer: capacitance R2 {cap_explained:.3f}, "
-              f"resistance less the vias R2 {res_explained:.3f}\n")
+              f"({len(routed_nets)} nets routed, {len(stage_nets)} at global route); fits over {len(fitted)} of them, "
+              f"resistance on global route over the {len(longer)} of 10 um and more\n")
+    out.write(f"# least squares R2: on routed length, capacitance {cap_explained:.3f} and resistance less the vias "
+              f"{res_explained:.3f}; on global route's length, capacitance {grt_cap_explained:.3f} and resistance "
+              f"{grt_res_explained:.3f}\n")
+    out.write(f"# global route's pin wires: {sum(pin_wire.values()):.0f} um and {sum(pin_res.values()) / 1e3:.0f} kohm "
+              f"on {pins} pins, {sum(pin_wire.values()) / pins:.3f} um and {sum(pin_res.values()) / pins:.1f} ohm a pin\n")
     coupled = sum(1 for name in common if abs(extracted[name][0] - extracted[name][1] - extracted[name][2]) > 0.01 * extracted[name][0] + 1e-3)
     out.write(f"# nets whose extracted total differs from ground plus coupling by over 1%: {coupled}\n")
-    out.write("layer\tflow_ohm_per_um\textracted_ohm_per_um\tflow_ff_per_um\textracted_ff_per_um\tflow_to_extracted_c\t"
-              "single_layer_nets\tsingle_layer_median_ff_per_um\tglobal_route_um\trouted_um\tglobal_to_routed\n")
+    out.write("layer\tflow_ohm_per_um\trouted_fit_ohm_per_um\tglobal_route_fit_ohm_per_um\tflow_ff_per_um\t"
+              "routed_fit_ff_per_um\tglobal_route_fit_ff_per_um\tflow_to_global_route_fit_c\tsingle_layer_nets\t"
+              "single_layer_median_ff_per_um\tglobal_route_um\trouted_um\tglobal_to_routed\n")
     guide_sum = [sum(segments[name][1][index] for name in common) for index in range(len(LAYERS))]
     routed_sum = [sum(wires[name][1][index] for name in common) for index in range(len(LAYERS))]
     for index, layer in enumerate(LAYERS):
         median = f"{quantile(single[layer], 0.5):.4f}" if single[layer] else "-"
-        out.write(f"{layer}\t{flow_res[index]:.2f}\t{res_fit[index]:.2f}\t{flow_cap[index]:.4f}\t{cap_fit[index]:.4f}\t"
-                  f"{ratio(flow_cap[index], cap_fit[index])}\t{len(single[layer])}\t{median}\t"
-                  f"{guide_sum[index]:.0f}\t{routed_sum[index]:.0f}\t{ratio(guide_sum[index], routed_sum[index])}\n")
-    out.write(f"all\t-\t-\t-\t-\t-\t-\t-\t{sum(guide_sum):.0f}\t{sum(routed_sum):.0f}\t{ratio(sum(guide_sum), sum(routed_sum))}\n")
+        out.write(f"{layer}\t{flow_res[index]:.2f}\t{res_fit[index]:.2f}\t{grt_res[index]:.2f}\t{flow_cap[index]:.4f}\t"
+                  f"{cap_fit[index]:.4f}\t{grt_cap[index]:.4f}\t{ratio(flow_cap[index], grt_cap[index])}\t"
+                  f"{len(single[layer])}\t{median}\t{guide_sum[index]:.0f}\t{routed_sum[index]:.0f}\t"
+                  f"{ratio(guide_sum[index], routed_sum[index])}\n")
+    out.write(f"all\t-\t-\t-\t-\t-\t-\t-\t-\t-\t{sum(guide_sum):.0f}\t{sum(routed_sum):.0f}\t"
+              f"{ratio(sum(guide_sum), sum(routed_sum))}\n")
+
+    # The placement estimate gives clock wire values to the trunk alone, and signal values to every
+    # other net, with a resistor for each pin's vias. Its length is its capacitance at the flow's
+    # value. Matched: the extraction's capacitance over that length, and its resistance less those
+    # resistors over the nets of 10 um and more.
+    out.write("\nwire\tnets\tplacement_um\trouted_um\tflow_ohm_per_um\tmatched_ohm_per_um\tflow_ff_per_um\tmatched_ff_per_um\n")
+    for wire, kinds in (("signal", ("data", "clock leaf")), ("clock", ("clock trunk",))):
+        names = [name for name in common if routed_nets[name][1] in kinds]
+        if not names:
+            continue
+        res, cap = flow_rc[wire]
+        steiner = {name: placement[name][0] / cap for name in names}
+        long_names = [name for name in names if sum(wires[name][1]) >= 10]
+        matched_res = (sum(extracted[name][3] - (placement[name][3] - steiner[name] * res) for name in long_names)
+                       / sum(steiner[name] for name in long_names)) if long_names else math.nan
+        out.write(f"{wire}\t{len(names)}\t{sum(steiner.values()):.0f}\t{sum(sum(wires[name][1]) for name in names):.0f}\t"
+                  f"{res:.2f}\t{matched_res:.2f}\t{cap:.4f}\t"
+                  f"{sum(extracted[name][0] for name in names) / sum(steiner.values()):.4f}\n")
 
     out.write("\ncut\tohm_per_cut\tglobal_route_vias\trouted_vias\tglobal_to_routed\n")
     for index, cut in enumerate(CUTS):

@@ -35,10 +35,10 @@ proc read_constraints {{sdc constraints/func.sdc}} {
   read_sdc $sdc
 }
 
+# The platform's wire RC first, for M1 and the vias, then the values matched to extraction
 proc set_parasitics {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  # The platform's clock estimate of 51 ohm/um is far above the M5 and M6 that the trunk uses.
-  set_wire_rc -clock -layer M5
+  source flow/wire_rc.tcl
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 }
 

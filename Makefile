@@ -60,7 +60,7 @@ $(B)/3_scan.odb: $(B)/keys/scan
 	$(ODB_PYTHON) -log $(B)/logs/3_scan.log scripts/scan_swap.py $(B)/2_floorplan.odb $@
 
 gplace: $(B)/4_gplace.odb
-$(B)/keys/gplace: $(B)/3_scan.odb flow/common.tcl flow/gplace.tcl scripts/spare_cells.py scripts/scan_stitch.py $(SDC_FILES) FORCE
+$(B)/keys/gplace: $(B)/3_scan.odb flow/common.tcl flow/wire_rc.tcl flow/gplace.tcl scripts/spare_cells.py scripts/scan_stitch.py $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/4_gplace.odb: $(B)/keys/gplace
 	$(OPENROAD) -log $(B)/logs/4_1_gplace.log flow/gplace.tcl
@@ -69,39 +69,39 @@ $(B)/4_gplace.odb: $(B)/keys/gplace
 	$(ODB_PYTHON) -log $(B)/logs/4_3_stitch.log scripts/scan_stitch.py $(B)/4_2_spares.odb $@
 
 place: $(B)/5_place.odb
-$(B)/keys/place: $(B)/4_gplace.odb flow/common.tcl flow/place.tcl $(SDC_FILES) FORCE
+$(B)/keys/place: $(B)/4_gplace.odb flow/common.tcl flow/wire_rc.tcl flow/place.tcl $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/5_place.odb: $(B)/keys/place
 	$(OPENROAD) -log $(B)/logs/5_place.log flow/place.tcl
 
 cts: $(B)/6_cts.odb
-$(B)/keys/cts: $(B)/5_place.odb flow/common.tcl flow/cts.tcl flow/leaf_sizing.tcl flow/config.mk $(SDC_FILES) FORCE
+$(B)/keys/cts: $(B)/5_place.odb flow/common.tcl flow/wire_rc.tcl flow/cts.tcl flow/leaf_sizing.tcl flow/config.mk $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/6_1_cts.odb: $(B)/keys/cts
 	$(OPENROAD) -log $(B)/logs/6_1_cts.log flow/cts.tcl
 
 # Once the tree is built the chains are stitched again, flop by flop along each clock leaf.
-$(B)/keys/cts_repair: $(B)/6_1_cts.odb scripts/scan_stitch.py flow/common.tcl flow/hold_cells.tcl flow/cts_repair.tcl $(SDC_FILES) FORCE
+$(B)/keys/cts_repair: $(B)/6_1_cts.odb scripts/scan_stitch.py flow/common.tcl flow/wire_rc.tcl flow/hold_cells.tcl flow/cts_repair.tcl $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/6_cts.odb: $(B)/keys/cts_repair
 	$(ODB_PYTHON) -log $(B)/logs/6_2_stitch.log scripts/scan_stitch.py --by-leaf $(B)/6_1_cts.odb $(B)/6_2_stitch.odb
 	$(OPENROAD) -log $(B)/logs/6_3_repair.log flow/cts_repair.tcl
 
 grt: $(B)/7_1_grt.odb
-$(B)/keys/grt: $(B)/6_cts.odb flow/common.tcl flow/clock_leaves.tcl flow/leaf_sizing.tcl flow/hold_cells.tcl flow/global_route.tcl $(SDC_FILES) FORCE
+$(B)/keys/grt: $(B)/6_cts.odb flow/common.tcl flow/wire_rc.tcl flow/clock_leaves.tcl flow/leaf_sizing.tcl flow/hold_cells.tcl flow/global_route.tcl $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/7_1_grt.odb: $(B)/keys/grt
 	$(OPENROAD) -log $(B)/logs/7_0_leaves.log flow/clock_leaves.tcl
 	$(OPENROAD) -log $(B)/logs/7_1_grt.log flow/global_route.tcl
 
 route: $(B)/7_route.odb
-$(B)/keys/route: $(B)/7_1_grt.odb flow/common.tcl flow/detail_route.tcl flow/config.mk $(SDC_FILES) FORCE
+$(B)/keys/route: $(B)/7_1_grt.odb flow/common.tcl flow/wire_rc.tcl flow/detail_route.tcl flow/config.mk $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/7_route.odb: $(B)/keys/route
 	$(OPENROAD) -log $(B)/logs/7_2_route.log flow/detail_route.tcl
 
 eco: $(B)/8_eco.odb
-$(B)/keys/eco: $(B)/7_route.odb flow/common.tcl flow/eco.tcl flow/eco_apply.tcl flow/config.mk $(SDC_FILES) FORCE
+$(B)/keys/eco: $(B)/7_route.odb flow/common.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_apply.tcl flow/config.mk $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/8_eco.odb: $(B)/keys/eco
 	$(OPENROAD) -log $(B)/logs/8_eco.log flow/eco.tcl
@@ -109,7 +109,7 @@ $(B)/8_eco.odb: $(B)/keys/eco
 
 FINAL_VIEWS = $(B)/9_final.def $(B)/9_final.v $(B)/9_final.sdc $(B)/9_final.spef
 final: $(B)/9_final.odb $(FINAL_VIEWS)
-$(B)/keys/final: $(B)/8_eco.odb flow/common.tcl flow/final.tcl $(SDC_FILES) FORCE
+$(B)/keys/final: $(B)/8_eco.odb flow/common.tcl flow/wire_rc.tcl flow/final.tcl $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/9_final.odb: $(B)/keys/final
 	$(OPENROAD) -log $(B)/logs/9_final.log flow/final.tcl

@@ -40,7 +40,7 @@ puts "detached [llength $macro_clock_pins] macro clock pins"
 
 # SLVT tree buffers, here and for the pin, SRAM and split buffers below: with LVT ones the
 # registers' insertion at SS was 352.9 ps against 350 (run 011), eight buffer stages deep. The
-# wire estimate for clock nets is M5's (flow/common.tcl). Leaves carry clusters of up to 24 flops
+# wire estimate for clock nets is the trunk's (flow/wire_rc.tcl). Leaves carry clusters of up to 24 flops
 # within 50 um. The global router keeps a clock net on M4 and above only while it drives no
 # register, so a leaf is routed on M2 and M3 like a signal: leaves of 32 flops within 80 um came
 # to 170 um of wire there, with up to 99 ps of slew at TT (run 009).

@@ -43,9 +43,11 @@ foreach corner $corners {
   read_spef -corner $corner $build/8_route.spef
 }
 
-# margins in ps
-set setup_margin 10.0
-set hold_margin 10.0
+# Margins in ps: the specification's 10 ps, and 5 ps more that a later metal-only ECO may take
+# from untouched paths when it reroutes (run records 008 and 013 saw up to 7 ps with the other wires
+# free; the spare-cell trial holds them). That ECO can neither add cells nor swap a threshold.
+set setup_margin 15.0
+set hold_margin 15.0
 set max_rounds 20
 set hold_rounds 10
 

@@ -95,20 +95,32 @@ def snap(point):
     return points[numpy.argmin(numpy.abs(points - point).sum(axis=1))]
 
 
-# Cells left over COVER from every anchor get more anchors, each at the uncovered cell that
-# brings the most of them within reach.
+# Cells and ports left over COVER from every anchor get more anchors, each at the cell that
+# brings the most of them within reach. Ports count because the place stage puts a buffer
+# beside each.
+pins = []
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for bpin in bterm.getBPins():
+        box = bpin.getBBox()
+        pins.append(((box.xMin() + box.xMax()) / 2 / scale, (box.yMin() + box.yMax()) / 2 / scale))
+pins = [pin for pin in pins if numpy.abs(points - pin).sum(axis=1).min() <= COVER / 2]
+targets = numpy.concatenate([points, numpy.array(pins)])
 anchors = [snap(anchor) for anchor in anchors]
-distance = numpy.min(numpy.stack([numpy.abs(points - anchor).sum(axis=1) for anchor in anchors]), axis=0)
+distance = numpy.min(numpy.stack([numpy.abs(targets - anchor).sum(axis=1) for anchor in anchors]), axis=0)
 added = 0
 while distance.max() > COVER:
-    uncovered = points[distance > COVER]
-    candidates = uncovered[::max(1, len(uncovered) // 400)]
+    uncovered = targets[distance > COVER]
+    candidates = [snap(point) for point in uncovered[::max(1, len(uncovered) // 400)]]
     reach = [(numpy.abs(uncovered - candidate).sum(axis=1) <= COVER).sum() for candidate in candidates]
+    if max(reach) == 0:
+        sys.exit(f"spare cells: {len(uncovered)} cells or ports out of reach")
     anchor = candidates[int(numpy.argmax(reach))]
     anchors.append(anchor)
-    distance = numpy.minimum(distance, numpy.abs(points - anchor).sum(axis=1))
+    distance = numpy.minimum(distance, numpy.abs(targets - anchor).sum(axis=1))
     added += 1
-print(f"{count} sets by density, {added} more for cover within {COVER} um")
+print(f"{count} sets by density, {added} more for cover within {COVER} um of every cell and of {len(pins)} ports")
 
 # Each set is laid out in a row at its anchor and legalized with the rest.
 site = block.getRows()[0].getSite()

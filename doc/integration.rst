@@ -261,10 +261,14 @@ outside the block with a minimum of 0, are:
 
 The reset pins are also bounded to one core period from the pin to the first
 synchronizer stage, with no hold check, and the paths between the two clocks
-are bounded to one core period each way. Each port is registered next to its pin, so two
-abutting copies meet the 941 ps period with the chip's clock arriving at both
-with the same latency. The chip's clock tree should deliver ``core_clk`` to
-the four copies with a skew small enough to keep the 8 ps of hold uncertainty.
+are bounded to one core period each way. Every port but the results chain's
+handshake is registered next to its pin, so two abutting copies meet the
+941 ps period with the chip's clock arriving at both with the same latency.
+``result_out_valid`` and ``result_in_ready`` are decoded from each side's
+count and reset, so their paths cross logic in both copies, and the column
+timing below times them flat. The chip's clock tree must deliver ``core_clk``
+and ``ring_clk`` to the four copies within 20 ps of each other, the skew that
+the column timing assumes.
 In release 1.1 (runs 017 and 018) the block's own insertion from the ``core_clk`` pin to its
 registers is 293.5 ps on average and 324.8 ps at most at SS, 228.2 and 255.2 ps
 at TT, and 193.8 and 218.4 ps at FF (``make clock-report STAGE=9_final``), with
@@ -279,8 +283,9 @@ stage on the routed block asks for 10 ps of setup at SS and 10 ps of hold at
 FF, by threshold-voltage swaps only (no wire moves), and times the port
 budgets as sign-off does. A flat run times a copy with the chip's clock, its
 neighbours' loads and its own wires together, and can read hold inside a copy
-a few picoseconds worse than the block alone; this project has no
-chip-level run, so that loss is not measured here. In release 1.1 sign-off
+a few picoseconds worse than the block alone. The column timing below reads
+no path inside a copy worse than the block alone, with each copy's clock pins
+driven as in the block's constraints. In release 1.1 sign-off
 reads +11.6 ps of setup at SS and +17.8 ps of hold at FF, in func and shift
 (release 1.0: +14.4 and +10.9 ps); the worst hold is between two registers of
 the leakage scheduler (``g_unit[4].split[0]`` to ``split[1]``).

@@ -428,10 +428,13 @@ Flat timing
 -----------
 
 The block has one level. Sign-off times the whole routed layout flat, with
-the SRAMs by their Liberty views, so no path crosses a boundary that a timing
-model would stand in for, and no separate flat-timing run is needed here. The
-chip's flat run of the four copies uses the block's netlist and SPEF, and the
-Liberty views serve only its early planning.
+the SRAMs by their Liberty views, so no path inside the block crosses a
+boundary that a timing model would stand in for. The chip's flat run of the
+four copies uses the block's netlist and SPEF, and the Liberty views serve
+only its early planning. ``make column-timing`` makes that run for the column
+alone: four copies of the final netlist, each with its SPEF, joined at the
+abutments and timed at SS and FF in both modes, with the chip's clock
+assumption of the integration notes (Column timing).
 
 Verification
 ------------

@@ -48,6 +48,8 @@ check views_faults make -s check-views-faults
 check committed_views make -s check-committed-views
 check column_layout make -s check-column-layout
 check column_layout_faults make -s check-column-layout-faults
+check column_timing make -s column-timing
+check column_timing_faults make -s check-column-timing-faults
 
 echo "project checks: ${#passed[@]} passed, ${#open[@]} open, ${#failed[@]} failed ${failed[*]}"
 [ "${#failed[@]}" -eq 0 ]

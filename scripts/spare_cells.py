@@ -151,9 +151,10 @@ for number, (x, y) in enumerate(anchors):
         left += masters[kind].getWidth()
         insts[kind] = inst
 
+    # A tie net must not share its cell's name: SPEF's node "spare_0_tielo:12" would read as a pin.
     ties = {}
     for level in ("tielo", "tiehi"):
-        net = odb.dbNet_create(block, f"{prefix}_{level}")
+        net = odb.dbNet_create(block, f"{prefix}_{level[3:]}")
         insts[level].findITerm("L" if level == "tielo" else "H").connect(net)
         ties[level] = net
     for kind, name, tie in SET:

@@ -190,6 +190,53 @@ dict for {name entries} $macro_pins {
   incr index
 }
 
+# Far registers
+# The sink clusters keep a register that stands apart, often a spare flop, on a leaf up to 62 um
+# away, which made it the block's latest register by 5 ps with 72 ps of clock slew at SS (a trial
+# of this flow). A register more than 40 um from its leaf's buffer moves to the nearest leaf of
+# the same tree (the buffers' names end in the tree's clock net) that is at least 15 um closer.
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set leaf_trees [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+    dict lappend leaf_trees $tree $inst
+  }
+}
+set far_limit [expr {40 * [$block getDbUnitsPerMicron]}]
+set closer [expr {15 * [$block getDbUnitsPerMicron]}]
+set moved 0
+dict for {tree leaves} $leaf_trees {
+  foreach leaf $leaves {
+    lassign [centre $leaf] leaf_x leaf_y
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal] || ![is_register_clock $iterm]} continue
+      lassign [centre [$iterm getInst]] x y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance <= $far_limit} continue
+      set best ""
+      set best_distance $distance
+      foreach other $leaves {
+        lassign [centre $other] other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq "" || $distance - $best_distance < $closer} continue
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      puts [format "%s: %.1f um from %s, now %.1f um from %s" [[$iterm getInst] getName] \
+        [ord::dbu_to_microns $distance] [$leaf getName] [ord::dbu_to_microns $best_distance] [$best getName]]
+      incr moved
+    }
+  }
+}
+puts "$moved far registers moved to a nearer leaf"
+
 # Leaf sizing
 # Every leaf starts as a BUFx8 and takes the next size up while its clock pins read more than
 # 56 ps of slew at SS on a global-routing estimate (sign-off's limit is 60 ps at TT, and SS reads

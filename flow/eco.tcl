@@ -233,6 +233,106 @@ for {set round 0} {$round < $hold_rounds && [hold_slack] < $hold_margin} {incr r
 }
 puts [format "hold: %d clock-side swaps, hold %.1f ps at FF" $hold_swaps [hold_slack]]
 
+# skew at SS: early clock subtrees one threshold up
+# The tree stage balances the branches on a global-routing estimate, whose error from branch to
+# branch (6 ps standard deviation, 31 ps from first to last on a trial of this flow) leaves the
+# registers' skew at SS some 20 ps above the estimate's. On the extraction, each SLVT clock buffer
+# whose registers all arrive more than the target ahead of the latest register becomes LVT, the
+# highest such buffer on each early register's path first. A swap is kept only if no register
+# below it becomes the latest, its registers' clock slew stays under 56 ps at SS, and setup at SS
+# and hold at FF and SS stay above the lower of their values before and their margins.
+set skew_target 40.0
+set skew_rounds 4
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} { error "eco: no clock arrival at [get_full_name $pin]" }
+  expr {[$path arrival] * 1e12}
+}
+set register_pins [all_registers -clock_pins -clock core_clk]
+set chains {}
+set cell_of [dict create]
+foreach pin $register_pins {
+  set names {}
+  foreach cell [clock_cells $pin] {
+    set name [get_full_name $cell]
+    dict set cell_of $name $cell
+    lappend names $name
+  }
+  lappend chains $names
+}
+# earliest and latest register, and the worst clock slew, below every clock cell
+proc spans {arrivals} {
+  set spans [dict create]
+  foreach names $::chains arrival $arrivals pin $::register_pins {
+    set slew [get_property $pin slew_max]
+    foreach name $names {
+      if {[dict exists $spans $name]} {
+        lassign [dict get $spans $name] low high worst
+        dict set spans $name [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [expr {max($worst, $slew)}]]
+      } else {
+        dict set spans $name [list $arrival $arrival $slew]
+      }
+    }
+  }
+  return $spans
+}
+
+set skew_swaps 0
+set refused {}
+for {set round 0} {$round < $skew_rounds} {incr round} {
+  sta::worst_slack -max
+  set arrivals [lmap pin $register_pins {clock_arrival $pin}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set floor [expr {$latest - $skew_target}]
+  puts [format "skew round %d: registers %.1f to %.1f ps at SS" $round $earliest $latest]
+  if {$earliest >= $floor} break
+  set spans [spans $arrivals]
+  # the highest SLVT buffer above each early register whose registers all lie under the floor
+  set chosen {}
+  foreach names $chains arrival $arrivals {
+    if {$arrival >= $floor} continue
+    foreach name [lreverse $names] {
+      if {[lsearch -exact $chosen $name] >= 0 || [lsearch -exact $refused $name] >= 0} break
+      if {![string match BUF*_ASAP7_75t_SL [get_property [dict get $cell_of $name] ref_name]]} continue
+      if {[lindex [dict get $spans $name] 1] < $floor} {
+        lappend chosen $name
+        break
+      }
+    }
+  }
+  set kept 0
+  foreach name $chosen {
+    set cell [dict get $cell_of $name]
+    set twin [flavour_twin $cell]
+    if {$twin eq ""} continue
+    set setup_floor [expr {min([setup_slack], $setup_margin)}]
+    set hold_floor [expr {min([hold_slack], $hold_margin)}]
+    set slow_floor [expr {min([slow_hold_slack], $hold_margin)}]
+    swap $cell $twin
+    sta::worst_slack -max
+    set high -Inf
+    set slew 0.0
+    foreach names $chains pin $register_pins {
+      if {[lsearch -exact $names $name] < 0} continue
+      set high [expr {max($high, [clock_arrival $pin])}]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$high > $latest || $slew > 56.0 || [setup_slack] < $setup_floor || [hold_slack] < $hold_floor
+        || [slow_hold_slack] < $slow_floor} {
+      undo 1
+      lappend refused $name
+      continue
+    }
+    incr kept
+  }
+  incr skew_swaps $kept
+  puts [format "skew round %d: %d of %d buffers to LVT, setup %.1f ps at SS, hold %.1f ps at FF" $round $kept \
+    [llength $chosen] [setup_slack] [hold_slack]]
+  if {!$kept} break
+}
+puts "skew: $skew_swaps clock buffers to LVT"
+
 # slew: drivers of nets over their limit at SS
 set slew_swaps 0
 with_output_to_variable slew_report { report_check_types -max_slew -violators -corner ss }
@@ -253,6 +353,6 @@ foreach entry $swaps {
   puts $channel [join [list [[sta::sta_to_db_inst $inst] getName] $from $to] "\t"]
 }
 close $channel
-puts [format "eco: %d swaps (%d for hold); setup %.1f -> %.1f ps at SS, hold %.1f -> %.1f ps at FF" \
-  [llength $swaps] $hold_swaps $setup_before [setup_slack] $hold_before [hold_slack]]
+puts [format "eco: %d swaps (%d for hold, %d for skew); setup %.1f -> %.1f ps at SS, hold %.1f -> %.1f ps at FF" \
+  [llength $swaps] $hold_swaps $skew_swaps $setup_before [setup_slack] $hold_before [hold_slack]]
 report_check_types -max_slew -violators -corner ss

@@ -301,13 +301,23 @@ dont_touch sink.
 
 Sets are created after global placement and legalized with the rest of the
 logic (``scripts/spare_cells.py``). Their number follows the logic: one set
-for about 1,400 cells, placed by k-means over the cells' positions, so dense
-regions get more, and then more sets wherever a cell is still over 18 um
-(Manhattan) from a set. Each set stands on a cell's position, so none lands in
+for about 1,150 cells, placed by k-means over the cells' positions, so dense
+regions get more, and then more sets wherever a cell or a port is still over
+20 um (Manhattan) from a set. Ports count because the place stage puts a
+buffer beside each. Each set stands on a cell's position, so none lands in
 the notch or over a macro, and the strips beside the SRAM columns and the pin
-bands are covered like the rest. The 18 um leave room for the cells that the
-tree and repair add later and for the spread of a set when it is legalized.
-The scan stitcher, the tree and every repair step leave ``spare_*`` alone.
+bands are covered like the rest. The 20 um leave room for the cells that the
+tree and repair add later and for the spread of a set, about 4.4 um wide,
+when it is legalized. The tie nets are named ``spare_<set>_lo`` and
+``spare_<set>_hi``, apart from their cells, because a SPEF node of a net that
+shares a cell's name reads as a pin of that cell.
+
+The scan stitcher skips ``spare_*`` when it removes single-load tie cells and
+unloaded buffers. Every later step that could remove, resize or rewire a cell
+(repair, the tree's clean-up, the ECO stage's swaps) goes through OpenDB, which
+refuses to destroy, resize or disconnect a dont_touch cell (ODB-0362, ODB-0368
+and ODB-0370), and ``make check-spares`` on the final database sees any set
+that changed, the spare flops' masters included.
 
 ``make check-spares`` holds the result: for every placed cell the Manhattan
 distance to the nearest spare of each kind is at most 25 um, every set is

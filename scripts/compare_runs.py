@@ -94,15 +94,19 @@ def main():
     for group in ("clock tree", "clock pads", "registers", "clock gates", "logic", "repair buffers", "hold cells",
                   "port buffers"):
         figure(f"  {group} (mW)", f"power:{group}", digits=2)
+    figure("  spare cells (mW)", "power:spare cells", digits=3)
     figure("  SRAM estimates (mW)", "macro_power_mw", digits=2)
     figure("cell area (um2)", "cell_area_um2")
     figure("  clock tree and pads (um2)", "area:clock tree")
     figure("  hold cells (um2)", "area:hold cells")
     figure("  repair buffers (um2)", "area:repair buffers")
+    figure("  spare cells (um2)", "area:spare cells")
     figure("placed cells", "placed_cells", digits=0)
     figure("  hold cells", "cells:hold cells", digits=0)
     figure("  clock tree buffers", "cells:clock tree", digits=0)
     figure("  clock pads", "cells:clock pads", digits=0)
+    figure("  repair buffers", "cells:repair buffers", digits=0)
+    figure("  spare cells", "cells:spare cells", digits=0)
     figure("utilization of the core (%)", "utilisation_pct", digits=2)
     for mode in ("func", "shift"):
         for corner in ("SS", "FF"):

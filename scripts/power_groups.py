@@ -7,7 +7,7 @@ power/instances.tsv, or the one that flow/power_estimate.tcl writes for a stage.
 netlist of ODB: a buffer or inverter that drives a clock pin or a clock net is the clock tree (the
 padding buffers clkbuf_pad_* apart); hold* cells are hold cells and place*, wire*, max_length*,
 rebuffer*, split* and load_slew* cells off the clock repair buffers; input* and output* are the
-port buffers. Every row of the table must name an instance of ODB, and every instance of ODB must
+port buffers, and spare_* the spare cells. Every row of the table must name an instance of ODB, and every instance of ODB must
 have a row, or the script stops with an error.
 """
 import collections
@@ -26,7 +26,7 @@ scale = block.getDbUnitsPerMicron()
 
 REPAIR = ("place", "wire", "max_length", "rebuffer", "split", "load_slew", "gate_clone", "clone")
 ORDER = ["clock tree", "clock pads", "registers", "clock gates", "logic", "repair buffers",
-         "hold cells", "port buffers", "tie cells", "macros", "taps and fill"]
+         "hold cells", "port buffers", "tie cells", "spare cells", "macros", "taps and fill"]
 
 
 def is_clock_net(net):
@@ -57,6 +57,8 @@ def group(inst):
         return "macros"
     if cell.startswith(("FILLER", "TAPCELL", "DECAP")):
         return "taps and fill"
+    if name.startswith("spare_"):
+        return "spare cells"
     if cell.startswith("ICG"):
         return "clock gates"
     if cell.startswith(("SDF", "DFF", "DHL", "DLL", "ASYNC")):
@@ -144,8 +146,6 @@ with open(report_path, "w") as out:
     out.write("group\tcells\tarea_um2\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw\tmasters\n")
     totals = [0, 0.0, 0.0, 0.0, 0.0, 0.0]
     for kind in ORDER:
-        if kind not in count:
-            continue
         values = power[kind]
         masters = ",".join(f"{cell}:{n}" for cell, n in cells_by_group[kind].most_common(4))
         out.write(f"{kind}\t{count[kind]}\t{area[kind]:.1f}\t" + "\t".join(f"{v * 1e3:.3f}" for v in values) + f"\t{masters}\n")

@@ -223,3 +223,5 @@ power-sources: $(B)/2_floorplan.odb scripts/power_sources.py
 	$(ODB_PYTHON) scripts/power_sources.py $< signoff/power_sources.toml
 
 include flow/signoff.mk
+
+include flow/eco_trial.mk

@@ -58,9 +58,11 @@ eco-trial-faults: $(ECO)/9_eco.odb
 	  elif ! grep -q "^damage:" $$log; then echo "fault $$fault: not planted"; tail -n 2 $$log; exit 1; \
 	  else echo "fault $$fault: caught ($$(grep -m1 '^FAIL' $$log))"; fi; \
 	done
-	@if ECO_DIR=$(ECO) ECO_ODB=$< ECO_DAMAGE=1 $(OPENROAD) flow/metal_eco_drc.tcl > $(ECO)/logs/fault_drc.log 2>&1; \
-	then echo "fault m2_bar: not caught"; exit 1; \
-	else echo "fault m2_bar: caught ($$(grep -m1 '^metal eco drc: [0-9]' $(ECO)/logs/fault_drc.log))"; fi
+	@log=$(ECO)/logs/fault_drc.log; \
+	if ECO_DIR=$(ECO) ECO_ODB=$< ECO_DAMAGE=1 $(OPENROAD) flow/metal_eco_drc.tcl > $$log 2>&1; \
+	then echo "fault moved_cell: not caught"; exit 1; \
+	elif ! grep -q "^damage:" $$log; then echo "fault moved_cell: not planted"; tail -n 2 $$log; exit 1; \
+	else echo "fault moved_cell: caught ($$(grep -m1 '^metal eco drc: [0-9]' $$log))"; fi
 
 $(ECO)/9_eco.gds: $(ECO)/9_eco.def scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd def=$< -rd gds=$@ -rd top=$(TOP) \

@@ -1,11 +1,9 @@
 # Router's rule check on the patched database, around each changed net, with every wire regular
-# again. ECO_DAMAGE=1 first lays an M2 bar across the first changed net, so that the check can be
-# seen to fail.
+# again. ECO_DAMAGE=1 first moves a cell on the first changed net by two sites from under its
+# wires, so that the check can be seen to fail.
 set eco $::env(ECO_DIR)
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set scale [$block getDbUnitsPerMicron]
 
 set channel [open $eco/changed_nets.txt]
 set names [split [string trim [read $channel]]]
@@ -22,11 +20,10 @@ proc pin_box {net} {
 }
 
 if {[info exists ::env(ECO_DAMAGE)] && $::env(ECO_DAMAGE)} {
-  set net [$block findNet [lindex $names 0]]
-  lassign [pin_box $net] x1 y1 x2 y2
-  set middle [expr {($y1 + $y2) / 2}]
-  odb::dbSBox_create [odb::dbSWire_create $net ROUTED] [$tech findLayer M2] $x1 [expr {$middle - 9}] $x2 [expr {$middle + 9}] NONE
-  puts "damage: M2 bar across [$net getName]"
+  set inst [[lindex [[$block findNet [lindex $names 0]] getITerms] 0] getInst]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + 2 * [[[$inst getMaster] getSite] getWidth]}] $y
+  puts "damage: [$inst getName] moved by two sites"
 }
 
 # A bare check also reports markers at the edges of its box, on one net alone. Only markers

@@ -47,7 +47,10 @@ def read(name):
     return table
 
 
-cone = {line.replace("\\", "") for line in (folder / "cone_endpoints.txt").read_text().split()}
+cone_list = folder / "cone_endpoints.txt"
+if not cone_list.exists():
+    fail(f"{cone_list} is missing")
+cone = {line.replace("\\", "") for line in cone_list.read_text().split()}
 checks = {"setup_ss": ("slack_before_ss.tsv", "slack_after_ss.tsv"),
           "hold_ff": ("slack_before_ff.tsv", "slack_after_ff.tsv")}
 rows = {}
@@ -116,14 +119,13 @@ timings = re.findall(r"^metal eco: (.*)$", route_text, re.M)
 stops = sorted(set(re.findall(r"\[ERROR (\w+-\d+)\]", route_text)))
 summary += ["router: " + "; ".join(timings), "router stops: " + (", ".join(stops) if stops else "none")]
 report = folder / "signoff" / "report.json"
-if report.exists():
-    verdict = json.loads(report.read_text())
-    summary.append(f"signoff: {verdict.get('verdict')}")
-    for item in verdict.get("checks", []):
-        if isinstance(item, dict):
-            summary.append(f"  {item.get('name')}: {item.get('status', item.get('result'))}")
-else:
-    summary.append("signoff: no report")
-
+if not report.exists():
+    fail(f"{report} is missing")
+verdict = json.loads(report.read_text())
+summary.append(f"signoff: {verdict['verdict']} (--only frozen,slack,routing)")
+for name, check in sorted(verdict["checks"].items()):
+    failed = [item for item in check["items"] if item["status"] != "pass"]
+    summary.append(f"  {name}: {check['status']}, {len(check['items']) - len(failed)} of {len(check['items'])} items passed")
+    summary += [f"    {item['status']} {item['name']}: {item['text']}" for item in failed]
 (folder / "summary.txt").write_text("\n".join(summary) + "\n")
 print("\n".join(summary))

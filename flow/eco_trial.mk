@@ -1,8 +1,5 @@
 # Metal-only ECO trial on a copy of the final database, in $(B)/eco_trial:
 # make eco-trial [ECO_EDITS=tests/cases/eco/trial_edits.tsv] [ECO_START=$(B)/9_final.odb]
-# The edits wire spare gates into the listed nets (or swap like pins), the changed nets are routed
-# around the held wires, and the patch goes through sign-off's frozen, slack and routing checks and
-# a slack comparison, endpoint by endpoint, against the start.
 
 ECO_START ?= $(B)/9_final.odb
 ECO_START_DEF ?= $(basename $(ECO_START)).def
@@ -13,13 +10,13 @@ ECO = $(B)/eco_trial
 eco-trial: $(ECO)/slack_spread.tsv
 	@grep -q "^SIGNOFF PARTIAL" $(ECO)/logs/signoff.log || { grep "^SIGNOFF" $(ECO)/logs/signoff.log; exit 1; }
 
-$(ECO)/eco_edit.odb: $(ECO_START) $(ECO_EDITS) scripts/metal_eco_edit.py
+$(ECO)/eco_edit.odb: $(ECO_START) $(ECO_EDITS) scripts/metal_eco_edit.py scripts/metal_eco_shapes.py
 	@mkdir -p $(ECO)/logs
 	$(ODB_PYTHON) scripts/metal_eco_edit.py $(ECO_START) $(ECO_EDITS) $(ECO) > $(ECO)/logs/edit.log 2>&1 \
 	  || { tail -n 5 $(ECO)/logs/edit.log; exit 1; }
 	@grep -A 100 "^metal_eco_edit:" $(ECO)/logs/edit.log
 
-$(ECO)/scratch.def: $(ECO)/eco_edit.odb scripts/metal_eco_hold.py
+$(ECO)/scratch.def: $(ECO)/eco_edit.odb scripts/metal_eco_hold.py scripts/metal_eco_shapes.py
 	$(ODB_PYTHON) scripts/metal_eco_hold.py $< $(ECO)/changed_nets.txt $@ > $(ECO)/logs/hold.log 2>&1 \
 	  || { tail -n 5 $(ECO)/logs/hold.log; exit 1; }
 	@grep "^metal_eco_hold:" $(ECO)/logs/hold.log
@@ -74,7 +71,7 @@ $(ECO)/signoff.toml: signoff/sounding_correlator.toml scripts/metal_eco_config.p
 
 # The verdict is judged by eco-trial, after the slack comparison.
 $(ECO)/signoff/report.json: $(ECO)/signoff.toml $(ECO)/9_eco.gds $(ECO)/check.log $(ECO)/drc.log $(MACRO_VIEWS)
-	-signoff run $< --only frozen,slack,routing --out $(ECO)/signoff -j $(NUM_THREADS) 2>&1 | tee $(ECO)/logs/signoff.log
+	signoff run $< --only frozen,slack,routing --out $(ECO)/signoff -j $(NUM_THREADS) 2>&1 | tee $(ECO)/logs/signoff.log
 
 # Setup at SS and hold at FF in func mode, one corner a session; the SS session extracts.
 $(ECO)/before.spef $(ECO)/slack_before_ss.tsv &: $(ECO_START) flow/metal_eco_slack.tcl | $(KIT_LIBS)

@@ -22,6 +22,7 @@ import odb
 
 SPARE = re.compile(r"^spare_(.+)_(tielo|tiehi|nor2|inv0|inv1|buf|nand2|aoi22|flop)$")
 SYMMETRIC = re.compile(r"^(NAND2|NOR2|AND2|OR2|XOR2|XNOR2)x")
+GATES = {"buf", "inv0", "inv1", "nor2", "nand2", "aoi22"}
 UNLIKE = re.compile(r"^(AO21|OA21|AOI21|OAI21)x")
 
 parser = argparse.ArgumentParser()
@@ -188,13 +189,20 @@ def driver_of(net):
     return sources[0] if len(sources) == 1 else f"{len(sources)} drivers"
 
 
-def effective_driver(block, net, problems, where):
-    """The driver seen through spares: one buffer, or two inverters."""
+# Spare buffers and inverters that an edit wired in: their outputs are on a net.
+def wired_spares(block):
+    return {inst.getName() for inst in block.getInsts()
+            if (match := SPARE.match(inst.getName())) and match.group(2) in GATES
+            and any(iterm.getNet() is not None for iterm in inst.getITerms() if iterm.isOutputSignal())}
+
+
+def effective_driver(net, wired, problems, where):
+    """The driver seen through wired spares: one buffer, or two inverters."""
     inverters = 0
     buffers = 0
     while net is not None:
         sources = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if len(sources) != 1 or not SPARE.match(sources[0].getInst().getName()):
+        if len(sources) != 1 or sources[0].getInst().getName() not in wired:
             break
         spare = sources[0].getInst()
         master = spare.getMaster().getName()
@@ -212,32 +220,35 @@ def effective_driver(block, net, problems, where):
     return driver_of(net)
 
 
-def loads(block, through_spares):
+# Every input pin and output port with its driver. The inputs of wired spares are left out:
+# they moved from their tie net into the cut net.
+def loads(block, wired):
     table = {}
     problems = []
     for inst in block.getInsts():
-        if SPARE.match(inst.getName()):
+        if inst.getName() in wired:
             continue
         for iterm in inst.getITerms():
-            if not iterm.isInputSignal():
-                continue
-            name = pin(iterm)
-            table[name] = (effective_driver(block, iterm.getNet(), problems, name) if through_spares
-                           else driver_of(iterm.getNet()))
+            if iterm.isInputSignal():
+                name = pin(iterm)
+                table[name] = effective_driver(iterm.getNet(), wired, problems, name)
     for bterm in block.getBTerms():
         if bterm.getIoType() == "OUTPUT":
-            table[bterm.getName()] = (effective_driver(block, bterm.getNet(), problems, bterm.getName())
-                                      if through_spares else driver_of(bterm.getNet()))
+            table[bterm.getName()] = effective_driver(bterm.getNet(), wired, problems, bterm.getName())
     return table, problems
 
 
-before, _ = loads(start, False)
-after, problems = loads(patched, True)
+before_wired = wired_spares(start)
+if before_wired:
+    sys.exit(f"metal_eco_check: FAIL the start has spares wired in already: {sorted(before_wired)[:3]}")
+before, _ = loads(start, before_wired)
+spare_used = sorted(wired_spares(patched))
+after, problems = loads(patched, set(spare_used))
 swapped = set()
 for name, source in before.items():
-    if after.get(name) == source:
-        continue
     inst_name, _, pin_name = name.rpartition("/")
+    if after.get(name) == source or inst_name in spare_used:
+        continue
     inst = patched.findInst(inst_name)
     twin = {"A": "B", "B": "A"}.get(pin_name)
     if (inst is not None and twin and SYMMETRIC.match(inst.getMaster().getName())
@@ -246,8 +257,6 @@ for name, source in before.items():
         continue
     problems.append(f"{name}: driven by {after.get(name)}, was {source}")
 
-spare_used = sorted({inst.getName() for inst in patched.getInsts() if SPARE.match(inst.getName())
-                     and any(iterm.getNet() is not None for iterm in inst.getITerms() if iterm.isOutputSignal())})
 spare_sets = sorted({SPARE.match(name).group(1) for name in spare_used})
 check(not problems, f"function: {len(before)} loads keep their drivers; {len(swapped)} like-pin swaps, "
       f"{len(spare_used)} spares used from {len(spare_sets)} sets" + (f"; {problems[0]}" if problems else ""))

@@ -4,7 +4,9 @@ openroad -python scripts/metal_eco_edit.py FINAL.odb EDITS.tsv OUT_FOLDER [--min
 
 Each row of the edit list names a target and a kind: a net and buf (a spare buffer between its
 driver and one load) or inv2 (two spare inverters in series there), or a two-input gate and swap
-(its like pins A and B change nets). An optional load column (instance/pin) picks the load to cut.
+(its like pins A and B change nets). Optional columns: load (instance/pin), the load to cut, and
+set, the spare set to take the gates from.
+
 The patched database goes to eco_edit.odb with the wires of every changed net taken off, the
 changed nets to changed_nets.txt, the edits as made to edits.tsv, and the endpoints in the fan-out
 of the changed nets, before and after, to cone_endpoints.txt.
@@ -17,6 +19,8 @@ import sys
 
 import odb
 from openroad import Design, Tech
+
+from metal_eco_shapes import layer_boxes
 
 SPARE = re.compile(r"^spare_(.+)_(tielo|tiehi|nor2|inv0|inv1|buf|nand2|aoi22|flop)$")
 SYMMETRIC = re.compile(r"^(NAND2|NOR2|AND2|OR2|XOR2|XNOR2)x")
@@ -115,12 +119,70 @@ def only_output(inst):
     return outputs[0]
 
 
+# Reachable spare pins. The base is routed over unused spares, and the router's pin access does
+# not see held wires, so a spare pin under held M2 ends in a short that no router iteration
+# clears (the output of spare_36_buf in the first spare trial). A pin counts as reachable if an
+# M2 track over its M1 shape has no other net's M2 within 150 nm along the track and 30 nm
+# across it, and no other net's V1 within 60 nm.
+KEEP_OUT = {"M2": (150, 30), "V1": (60, 60)}
+BUCKET = 1000
+
+
+def pin_blockers(sets):
+    tracks = list(block.findTrackGrid(block.getTech().findLayer("M2")).getGridY())
+    points = {}
+    buckets = {}
+    for spares in sets.values():
+        for spare in spares.values():
+            for iterm in spare.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                for layer, rect in iterm.getGeometries():
+                    if layer.getName() != "M1":
+                        continue
+                    x = (rect.xMin() + rect.xMax()) // 2
+                    for y in tracks:
+                        if rect.yMin() <= y <= rect.yMax():
+                            key = (pin_name(iterm), x, y)
+                            points[key] = set()
+                            buckets.setdefault((x // BUCKET, y // BUCKET), []).append(key)
+    for net in block.getNets():
+        if net.getWire() is None:
+            continue
+        for layer, x1, y1, x2, y2 in layer_boxes(net.getWire()):
+            if layer not in KEEP_OUT:
+                continue
+            along, across = KEEP_OUT[layer]
+            for bx in range((x1 - along) // BUCKET, (x2 + along) // BUCKET + 1):
+                for by in range((y1 - across) // BUCKET, (y2 + across) // BUCKET + 1):
+                    for key in buckets.get((bx, by), ()):
+                        _, x, y = key
+                        if x1 - along < x < x2 + along and y1 - across < y < y2 + across:
+                            points[key].add(net.getName())
+    blockers = {}
+    for (pin, x, y), names in points.items():
+        blockers.setdefault(pin, []).append(names)
+    return blockers
+
+
+def reachable(spare, spare_set, target):
+    ours = {target, f"spare_{spare_set}_tielo", f"spare_{spare_set}_tiehi"}
+    for iterm in (first_input(spare), only_output(spare)):
+        if not any(not (names - ours) for names in blockers.get(pin_name(iterm), [])):
+            return False
+    return True
+
+
 # Spare sets in order of the detour from driver to load through their gate. A set that an
 # earlier edit used comes after every fresh one, so that the edits spread over several sets.
-def nearest_sets(sets, kinds, start, end, used):
+def nearest_sets(sets, kinds, start, end, used, target, wanted_set):
     choices = []
     for name, spares in sets.items():
         if not all(kind in spares for kind in kinds):
+            continue
+        if wanted_set and name != wanted_set:
+            continue
+        if not all(reachable(spares[kind], name, target) for kind in kinds):
             continue
         place = center(first_input(spares[kinds[0]]))
         detour = distance(start, place) + distance(place, end) - distance(start, end)
@@ -195,12 +257,14 @@ for row in rows:
 before_cone = cone_endpoints(targets)
 
 sets = free_spares()
+blockers = pin_blockers(sets)
 used_sets = []
 changed = set()
 cut_nets = set()
 record = []
 for row in rows:
-    target, kind, wanted_load = row["target"], row["kind"], (row.get("load") or "").strip()
+    target, kind = row["target"], row["kind"]
+    wanted_load, wanted_set = (row.get("load") or "").strip(), (row.get("set") or "").strip()
     if kind == "swap":
         gate = block.findInst(target)
         if gate is None:
@@ -237,11 +301,11 @@ for row in rows:
     kinds = ["buf"] if kind == "buf" else ["inv0", "inv1"]
     best = None
     for load in candidates:
-        choices = nearest_sets(sets, kinds, center(source), center(load), used_sets)
+        choices = nearest_sets(sets, kinds, center(source), center(load), used_sets, net.getName(), wanted_set)
         if choices and (best is None or choices[0] < best[0]):
             best = (choices[0], load)
     if best is None:
-        fail(f"{target}: no free spare {' and '.join(kinds)} in any set")
+        fail(f"{target}: no free, reachable spare {' and '.join(kinds)} in {'set ' + wanted_set if wanted_set else 'any set'}")
     (_, detour, spare_set), load = best
     spares = [sets[spare_set].pop(kind_name) for kind_name in kinds]
     load_name = pin_name(load)

@@ -17,6 +17,8 @@ import sys
 import odb
 from openroad import Design, Tech
 
+from metal_eco_shapes import wire_shapes
+
 parser = argparse.ArgumentParser()
 parser.add_argument("source")
 parser.add_argument("changed")
@@ -51,55 +53,6 @@ def near(x1, y1, x2, y2):
     return any(x1 < area[2] and area[0] < x2 and y1 < area[3] and area[1] < y2 for area in areas)
 
 
-def via_origin(shape, via):
-    box = via.getBBox()
-    return shape.xMin() - box.xMin(), shape.yMin() - box.yMin()
-
-
-# The path iterator leaves out the router's patches (RECT), so they are decoded here, from the
-# raw operands that follow the opcode, on the layer of the path and at its last point.
-def patches(wire):
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    layer = None
-    x = y = 0
-    while True:
-        op = decoder.next()
-        if op == odb.dbWireDecoder.END_DECODE:
-            return
-        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
-                  odb.dbWireDecoder.VWIRE):
-            layer = decoder.getLayer()
-        elif op == odb.dbWireDecoder.POINT:
-            x, y = decoder.getPoint()
-        elif op == odb.dbWireDecoder.POINT_EXT:
-            x, y, _ = decoder.getPoint_ext()
-        elif op in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
-            via = decoder.getTechVia() if op == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
-            bottom = via.getBottomLayer()
-            layer = via.getTopLayer() if layer.getName() == bottom.getName() else bottom
-        elif op == odb.dbWireDecoder.RECT:
-            index = decoder.getJunctionId()
-            dx1, dy1, dx2, dy2 = (wire.getData(index + offset) for offset in range(4))
-            yield layer, min(x + dx1, x + dx2), min(y + dy1, y + dy2), max(x + dx1, x + dx2), max(y + dy1, y + dy2)
-
-
-def shapes(wire):
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        piece = odb.dbWirePathShape()
-        while paths.getNextShape(piece):
-            shape = piece.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                yield via, *via_origin(shape, via)
-            else:
-                yield shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
-    yield from patches(wire)
-
-
 def obstruct(layer, x1, y1, x2, y2):
     if near(x1, y1, x2, y2):
         odb.dbObstruction_create(block, layer, x1, y1, x2, y2)
@@ -116,7 +69,7 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is not None:
         swire = odb.dbSWire_create(net, "ROUTED")
-        for shape in shapes(wire):
+        for shape in wire_shapes(wire):
             if len(shape) == 3:
                 via, x, y = shape
                 odb.dbSBox_create(swire, via, x, y, "NONE")

@@ -1,6 +1,6 @@
 target	kind
 _003640_	buf
-_011649_	buf
-_000851_	buf
+_053721_	buf
+_044356_	buf
 _025407_	inv2
-_016771_	inv2
+_000851_	inv2

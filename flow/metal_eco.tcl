@@ -1,11 +1,12 @@
 # Metal-only ECO: route the changed nets of the scratch DEF around the held wires
 #
-# Every net but the changed ones is special in the scratch DEF, with its wires as special wires,
-# so the router treats them as fixed shapes and works on the changed nets alone. On the routed
-# database itself the incremental router reworked nets that the ECO had not touched and stopped
-# with DRT-0206 and DRT-1231 (run records 008 and 013). The session reads a DEF, not a database,
-# as sign-off's notes on ECOs advise: there the router crashed on nets made special in a
-# database read from .odb.
+# Every net but the changed ones is special in the scratch DEF, with its wires as special wires
+# (and as obstructions near the changed nets), so the router treats them as fixed shapes and
+# works on the changed nets alone. On the routed database itself the incremental router reworked
+# nets that the ECO had not touched and stopped with DRT-0206 and DRT-1231 (run records "Detailed
+# route, final database and GDS" and "make signoff with 10 ps ECO margins"). The session reads a
+# DEF, not a database, as sign-off's notes on ECOs advise: there the router crashed on nets made
+# special in a database read from .odb.
 set eco $::env(ECO_DIR)
 
 read_lef $::env(TECH_LEF)

@@ -10,7 +10,7 @@ VIEW_SDC = constraints/views.sdc constraints/func.sdc constraints/common.sdc
 # The LEF, the Liberty models and the pin order are committed under views/ as well, from the run
 # named here; sign-off holds them to the ones just built ([[rebuilt]]), so the first line that each
 # carries must name the same run.
-VIEWS_RUN ?= 017
+VIEWS_RUN ?= 019
 
 .PHONY: views check-views check-committed-views check-views-faults check-lef check-utilization check-utilization-faults pin-table check-pin-table
 views: $(VIEW_FILES)

@@ -3,8 +3,10 @@ Design review
 
 Findings R1 to R12 come from the review of the plan before design work,
 cases S1 to S5 from a second review of the plan, F1 from the first
-whole-block sign-off runs after the RTL freeze, and P1 to P5 from the review
-of the plan for release 1.1 (power and area recovery). Each row gives the failing
+whole-block sign-off runs after the RTL freeze, P1 to P5 from the review
+of the plan for release 1.1 (power and area recovery), and L1 to L5 from the
+review of the plan for release 1.2 (spare cells, the wire estimate, skew and
+the column timed flat). Each row gives the failing
 case, its severity, the fix taken into the specification, and the test or run
 that covers it. Where the
 covering test does not exist yet, the row says so.
@@ -220,3 +222,59 @@ covering test does not exist yet, the row says so.
        SIGNOFF OPEN on the goals alone; the rows go when a recorded run
        meets them.
      - commit 033e177 (rows in), c7e1473 (rows out), run 017
+   * - L1
+     - A plain spare flop fails the floorplan check's rule that only
+       synchronizers stay plain flops. An ``SDFHx1`` spare is stitched by the
+       scan stitcher, so its output cannot stay unused, and a tied SE makes the
+       chain load D in shift. The stitcher also removes single-load tie cells
+       and unloaded buffers, which would take spares.
+     - high
+     - Spare flops are ``SDFHx1`` with SE on ``scan_en``, stitched onto the
+       chains, with only D tied. The stitcher skips ``spare_*``, and OpenDB
+       refuses to remove, resize or rewire the dont_touch gates and ties.
+     - ``make check-spares`` (ties, tree, chain) on run 019's final database
+       and in CI on the placed design, with five planted faults; scan shift
+       on ``9_final`` and the floorplan check in run 019
+   * - L2
+     - A metal-only ECO can neither swap a threshold nor add cells, but
+       release 1.1 reached +11.6 ps of setup only through 180 SLVT swaps, and
+       an incremental reroute moved slack by up to 7 ps in earlier runs.
+     - high
+     - The ECO stage keeps 15 ps of setup and hold (10 ps and 5 ps for a
+       reroute), and a trial metal-only ECO on the candidate measures the
+       spread with every untouched wire held.
+     - run record 019: trial on run 019's final database, worst setup
+       +15.27 to +15.13 ps, hold +18.62 to +18.35 ps, largest loss on an
+       untouched endpoint under 60 ps of slack 1.13 ps
+   * - L3
+     - With ``scan_en`` at 1, OpenSTA passes no edge through the clock gates,
+       so a column run in shift leaves most registers and the SRAMs unclocked
+       and still passes.
+     - medium
+     - In shift, ``scan_en`` and ``test_mode`` are freed once the port
+       budgets are set, and the run fails on any unclocked or unconstrained
+       endpoint. The chip's clock assumption (both clocks within 20 ps at the
+       four copies) is stated in the integration notes and used in the run.
+     - ``make column-timing`` and ``make check-column-timing-faults`` in run
+       019's project checks
+   * - L4
+     - "South outputs to north inputs" leaves the ready wire, which runs
+       north, open at every abutment.
+     - medium
+     - The twin pairs are joined by direction from the pin order, so
+       ``result_in_ready`` of copy k + 1 drives ``result_out_ready`` of copy
+       k, and the run needs 94 joined pairs at each abutment.
+     - ``make column-timing`` (94 of 94 at each abutment in run 019) and its
+       fault with one pair left open
+   * - L5
+     - Matching the estimate removes pessimism that the slew repair and the
+       power estimate relied on, and the hold-correlation windows sit at the
+       old margin.
+     - medium
+     - The placement estimate was matched and the global-route estimate kept
+       (its excess is the estimator's pin part). Slew and capacitance margins,
+       the hold margins by class and the power estimate's correlation were
+       read again on the candidate.
+     - run record 019: hold correlation (25 ps covers every class), slew
+       297.2 ps routed against 320, power estimate 0.13 mW above sign-off;
+       sign-off electrical and power in run 019

@@ -331,6 +331,54 @@ on, is 8.9 ps earlier than in release 1.0 (226.8 against 235.7 ps), and the
 latest at SS 14.6 ps later. A chip balanced against release 1.0's views should
 be timed again with release 1.1's.
 
+The committed views are now those of the release 1.2 candidate, run 019,
+which is not yet signed off as a release. Against release 1.1's views their
+boundary arcs moved as follows (``scripts/compare_views.py``, ranges over the
+ports in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` clock to output, release 1.1
+     - run 019
+     - ``core_clk`` input hold, release 1.1
+     - run 019
+     - ``core_clk`` input setup, release 1.1
+     - run 019
+   * - SS
+     - 355.9 to 678.4
+     - 341.9 to 661.6
+     - 55.5 to 172.1
+     - 33.6 to 158.5
+     - -166.7 to 142.9
+     - -179.1 to 124.2
+   * - TT
+     - 271.9 to 513.0
+     - 261.9 to 500.6
+     - 39.0 to 133.6
+     - 28.1 to 127.6
+     - -139.8 to 113.5
+     - -149.6 to 85.6
+   * - FF
+     - 226.8 to 420.1
+     - 218.5 to 414.9
+     - 31.9 to 117.2
+     - 29.2 to 115.1
+     - -123.9 to 100.4
+     - -133.7 to 68.9
+
+The earliest clock to output at FF is 8.3 ps earlier than in release 1.1, and
+the block's insertion at SS is 317.5 ps at most and 291.4 ps on average
+(``make clock-branches STAGE=9_final``), with 44.5 ps of skew between the
+registers. ``ring_clk`` arcs moved by up to 41 ps, within its 10 ns period.
+
+The base layers carry 79 spare sets (a scan flop, NAND2, NOR2, two
+inverters, AOI22, buffer and two tie cells each, named ``spare_*``), so a late
+functional fix can be made in metal alone. They are in the netlist and the
+SPEF like any cell, the spare flops are on the scan chains, and they change
+no port or pin. The design plan describes them under Spare cells.
+
 The timing broadcast takes exactly three core cycles through each copy, so
 copy k sees a command 3k cycles after copy 0. The results chain adds two
 cycles per copy at the least.
@@ -364,7 +412,9 @@ the whole workload run (26,210 ns; sign-off's power check), and four copies
 162.8 mW. Of one copy's 40.70 mW, 19.60 mW are the SRAMs' estimates below and
 21.09 mW the cells: 4.84 mW the clock tree, 7.09 mW the registers, 7.33 mW the
 logic, 1.49 mW the repair buffers and 0.30 mW the hold cells (``make
-power-groups``). Release 1.0 took 43.77 mW a copy, 175.1 mW for four.
+power-groups``). Release 1.0 took 43.77 mW a copy, 175.1 mW for four. The release 1.2
+candidate (run 019) takes 40.51 mW a copy, 162.1 mW for four, of which
+0.11 mW are the spare cells.
 
 The memory power in every analysis is the specification's estimate: 4 mW for
 each 2048 x 39 RAM and 1.5 mW for each 64 x 64 register file.
@@ -590,6 +640,12 @@ the 10 fF that the block's constraints put on each output.
 
 Each session takes about 2 minutes and 3.2 GB with 4 threads, and the four
 sessions about 7.5 minutes.
+
+On the release 1.2 candidate (run 019) every session passes as well. Inside
+every copy the worst paths keep the block's own +15.3 ps of setup at SS and
++18.6 ps of hold at FF. Between copies at SS the results chain keeps +68.5 ps
+of setup and its ready +70.9 ps, and at FF the broadcast keeps +49.8 ps of
+hold.
 
 Hand-off views
 --------------

@@ -27,35 +27,100 @@ lists every decisive run).
 
 ## Targets
 
-Figures from the release run of release 1.1, run 018 (see "Release 1.1"),
-whose sign-off figures equal those of the candidate run 017
-(`runs/017-power-area.rst`, `runs/signoff.csv`).
+Figures from the release 1.2 candidate, run 019 (`runs/019-eco-ready-base.rst`,
+`runs/signoff.csv`): `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` on a clean
+clone of commit 192b004, whose views are committed. Its sign-off failed only
+`rebuilt`, as a candidate does against the previous release's views; the release
+run of release 1.2 has not been made, so release 1.1 (below) is still the last
+release signed off with nothing open.
 
-| target (the specification's) | measured | run | met |
+| target (the specification's, or the project's where marked) | measured | run | met |
 |---|---|---|---|
-| core clock 1.0625 GHz, setup at SS and FF, func and shift, at least 10 ps | +11.6 ps at SS (func), +714.8 ps in shift | 018, sign-off slack and goals | yes |
-| hold at SS and FF, func and shift, at least 10 ps at FF | +17.8 ps at FF (func and shift), +34.4 ps at SS | 018, sign-off slack and goals | yes |
-| power at most 41.5 mW at TT, whole workload run | 40.70 mW (19.60 mW of it the SRAM estimates) | 018, sign-off power and goals | yes |
-| cell area at most 9,900 um2 | 9,784.9 um2 | 018, sign-off placement and goals | yes |
-| clock insertion at most 350 ps at every corner | 324.8 ps at SS, 255.2 at TT, 218.4 at FF | 018, `make clock-report STAGE=9_final` | yes |
-| clock skew at the registers (no limit) | 62.3 ps at SS, 53.2 at TT, 47.5 at FF | 018, `make clock-branches STAGE=9_final` | -- |
-| clock slew at most 60 ps (TT) | 45.8 ps | 018, sign-off clocks | yes |
-| port skew within the budget (47.05 ps) | 19.3 ps at SS | 018, sign-off clocks | yes |
-| slew at most 320 ps | 256.1 ps at SS | 018, sign-off electrical | yes |
-| about 77,000 placed cells and eight SRAM macros at MAC_UNITS = 5 (the plan's Sizing section) | 75,292 placed cells (taps and fill aside), 68,827 synthesized; eight macros | 018, sign-off size | yes |
-| throughput 16 x U / 136 subcarriers a cycle, 625 M/s at MAC_UNITS = 5 | 625 M/s | 018, sign-off goals (bench capacity run) | yes |
-| outline frozen at 163.728 x 268.920 um (44,030 um2), 53% starting utilization | 44,030 um2; 52.7% at the floorplan | 018, sign-off goals, `make check-floorplan`, `make check-utilization` | yes |
-| routing clean, DRC, LVS | router markers 0, DRC 0, LVS clean | 018, sign-off routing, drc, lvs | yes |
-| static IR drop at most 2% per rail, fed at the M8 strap crossings | 0.99% (6.91 mV) VDD, 1.33% (9.32 mV) VSS at 40.7 mW | 018, sign-off ir | yes |
-| SLVT at most 28% of cells | 0.9% | 018, vt_share check | yes |
-| bench, coverage 90% of lines and branches | every bench run passes; 100% lines, 99.4% branches | 018, sign-off bench, coverage | yes |
-| mutants, 26 of 30 and 14 of 20 in control logic | 29 of 30 and 20 of 20; survivor 26 listed below | 018, sign-off mutants | yes |
-| equivalence, RTL against layout, gate-level bench | pass | 018, sign-off equiv, rtl, gatesim | yes |
-| clock-domain crossings | 7 of 7 | 018, sign-off crossings | yes |
-| Liberty views within 5 ps or 2% of block STA, built and committed | pass at SS, TT and FF | 018, `make check-views`, `make check-committed-views` | yes |
-| four copies stamp in a column | 282 of 282 twin pins meet in drawn metal; notches empty; stripes aligned; no new DRC class at the abutments | 018, `make check-column-layout` | yes |
-| timing broadcast, north pin to south pin, 3 cycles | 3 flops on every bit, and 3 cycles in every copy | 018, broadcast check, column test | yes |
-| scan: eight chains, shift through every chain | shift passes on 9_final | 018, `tests/scan/run.sh 9_final` | yes |
+| core clock 1.0625 GHz, setup at SS and FF, func and shift, at least 10 ps | +15.3 ps at SS (func), +711.2 ps in shift | 019, sign-off slack and goals | yes |
+| hold at SS and FF, func and shift, at least 10 ps at FF | +18.6 ps at FF (func and shift), +45.0 ps at SS | 019, sign-off slack and goals | yes |
+| power at most 41.5 mW at TT, whole workload run | 40.51 mW (19.61 mW of it the SRAM estimates) | 019, sign-off power and goals | yes |
+| cell area at most 9,900 um2 | 9,846.4 um2 (73.7 um2 of it spare cells) | 019, sign-off placement and goals | yes |
+| clock insertion at most 350 ps at every corner | 317.5 ps at SS, 247.5 at TT, 210.5 at FF | 019, `make clock-report STAGE=9_final` | yes |
+| clock skew at the registers at most 45 ps at SS (project) | 44.5 ps at SS, 37.1 at TT, 33.1 at FF | 019, `make clock-branches STAGE=9_final` | yes |
+| clock slew at most 60 ps (TT) | 52.3 ps | 019, sign-off clocks | yes |
+| port skew within the budget (47.05 ps) | 16.2 ps at SS | 019, sign-off clocks | yes |
+| slew at most 320 ps | 297.2 ps at SS | 019, sign-off electrical | yes |
+| about 77,000 placed cells and eight SRAM macros at MAC_UNITS = 5 (the plan's Sizing section) | 76,414 placed cells (taps and fill aside, 711 spare cells among them), 68,827 synthesized; eight macros | 019, sign-off size | yes |
+| throughput 16 x U / 136 subcarriers a cycle, 625 M/s at MAC_UNITS = 5 | 625 M/s | 019, sign-off goals (bench capacity run) | yes |
+| outline frozen at 163.728 x 268.920 um (44,030 um2), 53% starting utilization | 44,030 um2; 52.7% at the floorplan | 019, sign-off goals, `make check-floorplan`, `make check-utilization` | yes |
+| routing clean, DRC, LVS | router markers 0, DRC 0, LVS clean | 019, sign-off routing, drc, lvs | yes |
+| static IR drop at most 2% per rail, fed at the M8 strap crossings | 1.34% (9.40 mV) at 40.5 mW | 019, sign-off ir | yes |
+| SLVT at most 28% of cells | 1.05% | 019, vt_share check | yes |
+| bench, coverage 90% of lines and branches | every bench run passes; 100% lines, 99.4% branches | 019, sign-off bench, coverage | yes |
+| mutants, 26 of 30 and 14 of 20 in control logic | 29 of 30 and 20 of 20; survivor 26 listed below | 019, sign-off mutants | yes |
+| equivalence, RTL against layout, gate-level bench | pass, with the spare cells in the layout | 019, sign-off equiv, rtl, gatesim | yes |
+| clock-domain crossings | 7 of 7 | 019, sign-off crossings | yes |
+| Liberty views within 5 ps or 2% of block STA, built and committed | pass at SS, TT and FF (the committed ones held to run 019's arcs by `scripts/check_views.py`) | 019, `make check-views` | yes |
+| four copies stamp in a column | 282 of 282 twin pins meet in drawn metal; notches empty; stripes aligned; no new DRC class at the abutments | 019, `make check-column-layout` | yes |
+| four copies timed flat (project) | every session passes at SS and FF, func and shift; 94 of 94 pairs at each abutment | 019, `make column-timing` | yes |
+| spare cells within 25 um of every placed cell, kept whole, tied, clocked and chained (project) | 79 sets; 21.7 um at worst | 019, `make check-spares` | yes |
+| timing broadcast, north pin to south pin, 3 cycles | 3 flops on every bit, and 3 cycles in every copy | 019, broadcast check, column test | yes |
+| scan: eight chains, shift through every chain | shift passes on 9_final | 019, `tests/scan/run.sh 9_final` | yes |
+
+## Release 1.2 (candidate, not released)
+
+Release 1.2 makes the base ready for a metal-only functional ECO and takes
+release 1.1's open causes at their source. The function, RTL, bench, pins,
+outline and locked limits are release 1.1's. Main holds its flow and the views
+of its candidate run 019; the release run is still to be made.
+
+| figure | release 1.1 (run 018) | candidate (run 019) |
+|---|---|---|
+| power at TT, whole workload run | 40.70 mW | 40.51 mW |
+| cell area | 9,784.9 um2 | 9,846.4 um2 |
+| spare cells | none | 79 sets, 711 cells, 73.7 um2, 0.11 mW |
+| setup at SS / hold at FF | +11.6 / +17.8 ps | +15.3 / +18.6 ps |
+| skew at the registers at SS | 62.3 ps | 44.5 ps |
+| clock insertion at SS, latest register | 324.8 ps | 317.5 ps |
+| clock leaves | 176 of 453 still BUFx24 | 459 BUFx8, 2 BUFx12, 1 BUFx16f, 2 BUFx24 |
+| data slew at SS | 256.1 ps | 297.2 ps |
+
+How:
+
+- Spare cells: sets of a scan flop, NAND2, NOR2, two inverters, AOI22, a buffer
+  and two tie cells, placed after global placement by density and by cover
+  (`scripts/spare_cells.py`, the plan's Spare cells section) and held by
+  `make check-spares`, in CI on the placed design and in `make signoff` on the
+  final one, with five planted faults.
+- A trial metal-only ECO on run 019's final database (`make eco-trial`,
+  `flow/eco_trial.mk`) wired three spare buffers and two inverter pairs into
+  five nets, routed them in 89 s with every other wire held, and passed
+  sign-off's frozen, slack and routing checks; untouched endpoints under 60 ps
+  lost 1.13 ps at most. The ECO stage keeps 15 ps of setup and hold for such
+  a change.
+- Wire estimate: the placement estimate is matched to extraction
+  (`flow/wire_rc.tcl`, `make wire-correlation`); the global-route estimate
+  keeps the platform's layer values, because its excess is the estimator's pin
+  part, which no layer value follows (`runs/019-wire-estimate.txt`).
+- Clock tree: every leaf sized on a global-routing estimate and the branches
+  balanced after the sizing; far registers moved to a nearer leaf; the ECO
+  stage takes early subtrees from SLVT to LVT on the extraction.
+- Column timing: `make column-timing` times four copies flat with the chip's
+  clock assumption of the integration notes.
+
+Open items, each with its reason:
+
+- The release run (`--release` on a clean clone of the commit that holds run
+  019's views) has not been made; it is the next step. Until it passes,
+  release 1.1 is the last release signed off with nothing open.
+- Data slew rose from 256.1 to 297.2 ps (limit 320) and the repair buffers by
+  283 cells with the matched placement estimate; the cause was not traced
+  further.
+- The trial ECO reaches only spares with a free M2 track over their pins, so
+  its detours are long (up to 88 um).
+- The 7 ps of extra hold margin on scan links between clock leaves is no
+  longer needed by run 019's hold correlation; it was kept.
+- The worst setup path at SS still starts at the operand buffer's slot pointer
+  (review row F1).
+- Mutant 26 survives; SRAM timing and power are typical-only estimates; the
+  column check runs the deck on windows only; two RTL assertions fail at time
+  0 from non-zero starts in plain RTL simulation (as in release 1.1).
+- `duplicates` lists the RTL and testbench repetitions of earlier releases.
 
 ## Release 1.1
 
@@ -92,7 +157,8 @@ trials and the before-and-after table; review rows P1 to P5 are in the review
 table.
 
 Delivered: the LEF abstract, the Liberty models at SS, TT and FF and the pin
-order under `views/`, each opening with a line naming run 017, held by
+order in the tree of 7b3ea28 (`views/` now holds release 1.2's candidate
+views), each opening with a line naming run 017, held by
 sign-off to the ones just built (`[[rebuilt]]`). The LEF and the pin order are
 release 1.0's apart from that line; the Liberty models moved (the integration
 notes compare their boundary arcs with release 1.0's).
@@ -113,8 +179,9 @@ Open items, each with its reason:
 - The 990 short repair buffers of few loads were not checked one by one for
   need.
 - Mutant 26 survives, as in release 1.0 (below).
-- No chip-level flat run; SRAM timing and power from typical-only models and
-  estimates; the column check runs the deck on windows only (as in release 1.0).
+- No chip-level flat run (`make column-timing` came with release 1.2); SRAM
+  timing and power from typical-only models and estimates; the column check
+  runs the deck on windows only (as in release 1.0).
 - In plain RTL simulation from all-ones or random starts, two RTL assertions
   fail at time 0 (as in release 1.0).
 - `duplicates` lists repeated port lists and generate blocks in the RTL and
@@ -144,8 +211,8 @@ Delivered:
 | pin order | `views/pin_order.tsv` (committed) |
 | GDS, netlist, SPEF, SDC | `build/flow/views/` after `make views` (build products, not committed) |
 
-Release 1.0's views are those of the tree of 57108f0 (`views/` now holds release
-1.1's). Each opened with a line naming its generator and run 015, the run
+Release 1.0's views are those of the tree of 57108f0 (`views/` now holds those
+of the release 1.2 candidate, run 019). Each opened with a line naming its generator and run 015, the run
 it was taken from; the sign-off command holds each to the one just built
 (`[[rebuilt]]`). The integration notes in `doc/` give the outline and
 stamping pitch, the pins, the port budgets, power and the column check.
@@ -198,7 +265,11 @@ Done:
   goals (40.70 mW, 9,784.9 um2) with every other check passing; its views were
   committed, and release run 018 signed them off.
 
-Open: the items under "Release 1.1" above.
+- Release 1.2, an ECO-ready base: spare cells, the placement estimate matched
+  to extraction, skew at its cause, the column timed flat; candidate run 019
+  met every goal and its views are committed.
+
+Open: the release run of release 1.2 and the items under "Release 1.2" above.
 
 The RTL is **frozen** (see "RTL freeze" below). After the freeze an RTL
 change needs a reason from a report, a review or a failing test.
@@ -228,13 +299,18 @@ command, which is the project's sign-off. Only its verdict SIGNOFF PASS signs
 the design off.
 
     bash .ci/run                 # the test command: lock, model, bench, coverage and mutants, flow to global placement
-    make gds                     # synthesis to the final database and GDS (build/flow), about 63 minutes on 8 threads (run 017)
+    make gds                     # synthesis to the final database and GDS (build/flow), about 57 minutes on 8 threads (run 019)
     make views                   # GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order
     make check-column-layout     # four copies of the final GDS stamped in a column
     make unit-picture            # the layout picture by unit (build/flow/reports/units.png)
-    make signoff                 # all of the above, the sign-off command and the project checks (103 min, run 017)
+    make signoff                 # all of the above, the sign-off command and the project checks (96 min, run 019)
     make power-estimate STAGE=7_1_grt ACTIVITY=...   # power by group at TT from a workload run's activity, before routing
     make hold-correlation        # hold at FF by path class, global route against the routed design
+    make check-spares            # spare sets whole, tied, clocked and chained, and near every cell (SPARE_STAGE=9_final)
+    make column-timing           # four copies of the final netlist and SPEF timed flat at SS and FF, func and shift
+    make wire-correlation        # the flow's wire estimates against the extraction, by layer and net class
+    make eco-trial               # trial metal-only ECO on a copy of the final database (flow/eco_trial.mk)
+    make spare-picture           # spare sets over the units (build/flow/reports/spares.png)
     python3 -m pytest tests/test_model.py
     tests/column/run.sh          # four copies in a column
 

@@ -121,6 +121,11 @@ Open items, each with its reason:
   column check runs the deck on windows only; two RTL assertions fail at time
   0 from non-zero starts in plain RTL simulation (as in release 1.1).
 - `duplicates` lists the RTL and testbench repetitions of earlier releases.
+  Of release 1.2's additions it lists the clock tracing of
+  `scripts/spare_cells.py`, repeated from `scripts/scan_stitch.py`, and the
+  usual argument and database set-up lines of the new scripts; they are left
+  as they are, since a shared module would change the scan stage's inputs
+  after run 019.
 
 ## Release 1.1
 

@@ -50,9 +50,9 @@ database::
 
 Every set is whole and unchanged, every input on its tie cell, every flop on a leaf, on
 ``scan_en`` and on a chain. The check was seen to fail on each planted fault of
-``make check-spares-faults`` (in CI on the placed design): the nine sets north of y = 134 um and
-west of x = 82 um removed (3,439 cells over 25 um from a spare flop, chains cut), one NAND2 input
-untied, one spare buffer resized, one spare flop taken off its clock and one taken off its chain.
+``make check-spares-faults`` (in CI on the placed design): the sets north of y = 134 um and west
+of x = 82 um removed (10 of 79 in a clean-clone CI run of this tree; on a development build 9 sets,
+which left 3,439 cells over 25 um from a spare flop and cut three chains), one NAND2 input untied, one spare buffer resized, one spare flop taken off its clock and one taken off its chain.
 Sign-off's structure and equivalence checks raised nothing on the spares (no entry was needed).
 An earlier build named each tie net like its tie cell; OpenSTA then read SPEF nodes of those nets
 as cell pins and Yosys refused the netlist, so the nets are now ``spare_<set>_lo`` and ``_hi``.

@@ -232,9 +232,10 @@ covering test does not exist yet, the row says so.
      - Spare flops are ``SDFHx1`` with SE on ``scan_en``, stitched onto the
        chains, with only D tied. The stitcher skips ``spare_*``, and OpenDB
        refuses to remove, resize or rewire the dont_touch gates and ties.
-     - ``make check-spares`` (ties, tree, chain) on run 019's final database
-       and in CI on the placed design, with five planted faults; scan shift
-       on ``9_final`` and the floorplan check in run 019
+     - ``make check-spares`` (ties, tree, chain) on the final database of
+       runs 019 and 020 and in CI on the placed design, with five planted
+       faults; scan shift on ``9_final`` and the floorplan check in runs 019
+       and 020
    * - L2
      - A metal-only ECO can neither swap a threshold nor add cells, but
        release 1.1 reached +11.6 ps of setup only through 180 SLVT swaps, and
@@ -245,7 +246,9 @@ covering test does not exist yet, the row says so.
        spread with every untouched wire held.
      - run record 019: trial on run 019's final database, worst setup
        +15.27 to +15.13 ps, hold +18.62 to +18.35 ps, largest loss on an
-       untouched endpoint under 60 ps of slack 1.13 ps
+       untouched endpoint under 60 ps of slack 1.13 ps; release run 020:
+       setup +15.3 ps at SS and hold +18.6 ps at FF, each at least 10 ps
+       plus that spread
    * - L3
      - With ``scan_en`` at 1, OpenSTA passes no edge through the clock gates,
        so a column run in shift leaves most registers and the SRAMs unclocked
@@ -255,8 +258,8 @@ covering test does not exist yet, the row says so.
        budgets are set, and the run fails on any unclocked or unconstrained
        endpoint. The chip's clock assumption (both clocks within 20 ps at the
        four copies) is stated in the integration notes and used in the run.
-     - ``make column-timing`` and ``make check-column-timing-faults`` in run
-       019's project checks
+     - ``make column-timing`` and ``make check-column-timing-faults`` in the
+       project checks of runs 019 and 020
    * - L4
      - "South outputs to north inputs" leaves the ready wire, which runs
        north, open at every abutment.
@@ -264,8 +267,8 @@ covering test does not exist yet, the row says so.
      - The twin pairs are joined by direction from the pin order, so
        ``result_in_ready`` of copy k + 1 drives ``result_out_ready`` of copy
        k, and the run needs 94 joined pairs at each abutment.
-     - ``make column-timing`` (94 of 94 at each abutment in run 019) and its
-       fault with one pair left open
+     - ``make column-timing`` (94 of 94 at each abutment in runs 019 and
+       020) and its fault with one pair left open
    * - L5
      - Matching the estimate removes pessimism that the slew repair and the
        power estimate relied on, and the hold-correlation windows sit at the
@@ -277,4 +280,5 @@ covering test does not exist yet, the row says so.
        read again on the candidate.
      - run record 019: hold correlation (25 ps covers every class), slew
        297.2 ps routed against 320, power estimate 0.13 mW above sign-off;
-       sign-off electrical and power in run 019
+       sign-off electrical and power in runs 019 and 020 (run record 020
+       traces the 297.2 ps to one net)

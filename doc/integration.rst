@@ -331,8 +331,9 @@ on, is 8.9 ps earlier than in release 1.0 (226.8 against 235.7 ps), and the
 latest at SS 14.6 ps later. A chip balanced against release 1.0's views should
 be timed again with release 1.1's.
 
-The committed views are now those of the release 1.2 candidate, run 019,
-which is not yet signed off as a release. Against release 1.1's views their
+The committed views are now those of release 1.2: made by its candidate run
+019 and rebuilt the same by its release run 020, which signed them off
+(``[[rebuilt]]`` 5 of 5). Against release 1.1's views their
 boundary arcs moved as follows (``scripts/compare_views.py``, ranges over the
 ports in ps):
 
@@ -404,17 +405,18 @@ M7 stripes of the same net where they cross. The static drop analysis of the
 block feeds each net only at those crossings. The requirements give the block
 2% of the supply, and the chip's own drop in M8 and M9 adds to it, so the
 chip's grid needs its own share of the budget. Fed that way, the block's own
-drop in release 1.1 is 0.99% (6.91 mV) on VDD and 1.33% (9.32 mV) on VSS at
-40.7 mW at TT (release 1.0: 1.30% and 1.40% at 43.8 mW).
+drop in release 1.2 is 1.05% (7.35 mV) on VDD and 1.34% (9.40 mV) on VSS at
+40.5 mW at TT (release run 020; release 1.1: 0.99% and 1.33% at 40.7 mW;
+release 1.0: 1.30% and 1.40% at 43.8 mW).
 
 For the chip's power budget, one copy takes 40.70 mW at TT, the average over
 the whole workload run (26,210 ns; sign-off's power check), and four copies
 162.8 mW. Of one copy's 40.70 mW, 19.60 mW are the SRAMs' estimates below and
 21.09 mW the cells: 4.84 mW the clock tree, 7.09 mW the registers, 7.33 mW the
 logic, 1.49 mW the repair buffers and 0.30 mW the hold cells (``make
-power-groups``). Release 1.0 took 43.77 mW a copy, 175.1 mW for four. The release 1.2
-candidate (run 019) takes 40.51 mW a copy, 162.1 mW for four, of which
-0.11 mW are the spare cells.
+power-groups``). Release 1.0 took 43.77 mW a copy, 175.1 mW for four. Release 1.2
+(runs 019 and 020, the same databases) takes 40.51 mW a copy, 162.1 mW for
+four, of which 0.11 mW are the spare cells.
 
 The memory power in every analysis is the specification's estimate: 4 mW for
 each 2048 x 39 RAM and 1.5 mW for each 64 x 64 register file.
@@ -532,9 +534,9 @@ with the two halves of every joined net read apart, and with 400 ps of skew
 between copies, and each run must fail for its own reason. The run does not count the broadcast's three registers. Every copy is
 the same netlist, and the project's broadcast check holds that count on it.
 
-On release 1.1's databases, rebuilt from commit 4326ac6, every session
-passes. The paths between copies read the same at all three abutments, so
-each group is given once. Slack in ps:
+On release 1.2's databases (release run 020, ``make signoff`` on a clean
+clone) every session passes. The paths between copies read the same at all
+three abutments, so each group is given once. Slack in ps:
 
 .. list-table::
    :header-rows: 1
@@ -547,105 +549,118 @@ each group is given once. Slack in ps:
      - hold at FF
    * - functional
      - inside copies 0 to 2
-     - +11.6
-     - +33.9
-     - +222.5
-     - +17.8
+     - +15.3
+     - +46.0
+     - +233.5
+     - +18.6
    * - functional
      - inside copy 3
-     - +11.6
-     - +33.9
-     - +181.7
-     - +17.8
+     - +15.3
+     - +46.0
+     - +218.3
+     - +18.6
    * - functional
      - results chain, copy k to k + 1
-     - +95.0
-     - +167.7
-     - +415.2
-     - +65.2
+     - +68.5
+     - +167.6
+     - +412.0
+     - +64.4
    * - functional
      - ready, copy k + 1 to k
-     - +50.6
-     - +246.5
-     - +362.0
-     - +122.2
+     - +70.9
+     - +223.6
+     - +380.1
+     - +108.6
    * - functional
      - ring, copy k to k + 1
-     - +8,852.8
-     - +257.4
-     - +9,185.2
-     - +155.0
+     - +8,859.8
+     - +286.8
+     - +9,203.4
+     - +164.7
    * - functional
      - timing broadcast, copy k to k + 1
-     - +534.0
-     - +134.6
-     - +712.5
-     - +51.6
+     - +558.2
+     - +132.4
+     - +721.8
+     - +49.8
    * - scan shift
      - inside every copy
-     - +591.7
-     - +33.3
-     - +737.1
-     - +17.8
+     - +533.3
+     - +41.3
+     - +721.2
+     - +18.6
    * - scan shift
      - results chain
-     - +9,154.0
-     - +167.7
-     - +9,474.2
-     - +65.2
+     - +9,127.5
+     - +167.6
+     - +9,471.0
+     - +64.4
    * - scan shift
      - ready
-     - +9,109.6
-     - +246.5
-     - +9,421.5
-     - +122.2
+     - +9,129.9
+     - +223.6
+     - +9,439.5
+     - +108.6
    * - scan shift
      - ring
-     - +8,852.8
-     - +257.4
-     - +9,185.2
-     - +155.0
+     - +8,859.8
+     - +286.8
+     - +9,203.6
+     - +164.7
    * - scan shift
      - timing broadcast
-     - +9,593.0
-     - +134.6
-     - +9,771.5
-     - +51.6
+     - +9,617.2
+     - +132.4
+     - +9,780.8
+     - +49.8
 
-Inside every copy the worst paths are the block's own, at sign-off's figures:
-+11.6 ps of setup at SS in functional mode, into
-``g_mac[4].u_mac_unit.first_i[4]``, and +17.8 ps of hold at FF in both modes,
-from ``g_unit[4].split[0]`` to ``split[1]``. No hold inside a copy reads worse
-than the block's own, because each copy's clock pin is driven as in the
-block's constraints and the joined nets carry only paths between copies. Copy 3 reads +181.7 ps of setup at FF against
-+222.5 ps in the others because its ``result_out_ready`` is a column port
-with the block's 423 ps budget, while in copies 0 to 2 the copy below drives
-that pin. The hold at SS in functional mode, +33.9 ps from ``scan_in[2]``, is
-0.3 ps above the final stage's own report, which loads SS and FF together and
-so counts the port budgets from another register.
+Inside every copy the worst setup and the worst hold at FF are the block's
+own paths at sign-off's figures: +15.3 ps of setup at SS in functional mode,
+from the operand buffer's ``following[1]`` into
+``g_mac[0].u_mac_unit.second_i[4]``, and +18.6 ps of hold at FF in both
+modes, from ``g_mac[4].u_mac_unit.stored_word[35]`` to ``saved_carry[36]``.
+Copies 0 to 2 read +233.5 to +233.8 ps of setup at FF (copy 0 +233.5) and
+copy 3 +218.3 ps, because copy 3's ``result_out_ready`` is a column port with
+the block's 423 ps budget, while in copies 0 to 2 the copy below drives that
+pin.
+
+Hold at SS differs from sign-off's +45.0 ps on one path, from the column port
+``scan_in[2]`` into ``estimate[11]`` of correlator lane 0 of group 3: +46.0 ps
+in functional mode and +41.3 ps in shift. The input budget of a port counts
+from a reference register whose arrival lies at the tree's mean. The column
+run chooses that register again in each session, from one corner and, in
+shift, with the clock gates passing edges, while the final SDC that sign-off
+reads names ``u_reference_generator.gen_channel[2].state[179]`` (252.1 ps at
+SS), chosen with SS and FF loaded together. In shift at SS the column run's
+register, ``u_window_control.seeds[112]``, arrives 3.7 ps earlier, and the
+path loses those 3.7 ps. The path starts at a column port, which the chip's
+scan drives, so the difference lies in the budget, not between copies; no
+path between copies or from a register inside a copy reads worse than
+sign-off's figures.
 
 Between copies the tightest paths are the handshakes of the results chain.
 ``result_out_valid`` and ``result_in_ready`` are decoded from each side's
 count and reset, and the receiving side gates its registers with them, so a
 valid or ready path crosses logic in both copies. At SS the valid path keeps
-+95.0 ps into ``in_data`` of copy k + 1, and the ready path +50.6 ps from the
-reset synchronizer of copy k + 1 into ``result_out_data`` of copy k. The
-budgets alone would not show this, because each side may take 490 ps of the
-913 ps left after the setup uncertainty. The worst hold between copies is the
-broadcast's +51.6 ps at FF. Beyond the 20 ps assumed, the column therefore
-keeps about 50 ps of skew between copies in hand for setup and for hold. The
-joined nets are short. ``result_out_valid``, for example, has 0.18 fF of wire
-from one copy's output buffer to the next copy's input hold buffer, against
-the 10 fF that the block's constraints put on each output.
++68.5 ps from ``out_count[0]`` of copy k into ``in_data`` of copy k + 1, and
+the ready path +70.9 ps from the reset synchronizer of copy k + 1 into
+``result_out_data`` of copy k. The budgets alone would not show this, because
+each side may take 490 ps of the 913 ps left after the setup uncertainty. The
+worst hold between copies is the broadcast's +49.8 ps at FF. Beyond the 20 ps
+assumed, the column therefore keeps about 50 ps of skew between copies in
+hand for setup and for hold. The joined nets are short.
+``result_out_valid``, for example, had 0.18 fF of wire from one copy's output
+buffer to the next copy's input hold buffer in release 1.1, against the 10 fF
+that the block's constraints put on each output.
 
 Each session takes about 2 minutes and 3.2 GB with 4 threads, and the four
 sessions about 7.5 minutes.
 
-On the release 1.2 candidate (run 019) every session passes as well. Inside
-every copy the worst paths keep the block's own +15.3 ps of setup at SS and
-+18.6 ps of hold at FF. Between copies at SS the results chain keeps +68.5 ps
-of setup and its ready +70.9 ps, and at FF the broadcast keeps +49.8 ps of
-hold.
+On release 1.1's databases, rebuilt from commit 4326ac6, every session passed
+as well: +11.6 ps of setup at SS and +17.8 ps of hold at FF inside every copy
+(its sign-off figures), and between copies +95.0 ps of setup on the valid
+path and +50.6 ps on the ready path at SS, and +51.6 ps of hold on the
+broadcast at FF.
 
 Hand-off views
 --------------

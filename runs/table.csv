@@ -19,3 +19,4 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,commit or tr
 017-power-area,signoff,11.6,0.0,+17.8 (FF),0,0,21269,c7e1473 (views of 7b3ea28 from it); make signoff --record from a clean clone beside the project folder in 103 min; BUFx8/BUFx12 clock leaves and levels sized to their loads (5 leaves sized up at global route); HB hold cells sized to the margin; 7 ps more hold margin on scan links between leaves; 40.70 mW and 9784.9 um2 of cells (goals 41.5 and 9900 met); SIGNOFF FAIL on rebuilt only (release 1.0 views); SS insertion 324.8
 018-release,signoff,11.6,0.0,+17.8 (FF),0,0,21269,7b3ea28; release run of release 1.1 (--release) from a clean clone beside the project folder in 108 min; rebuilt 5 of 5; record 16 of 16; SIGNOFF PASS 30 checks; 17 project checks; databases identical to run 017
 019-eco-ready-base,signoff,15.3,0.0,+18.6 (FF),0,0,21331,192b004 (views of the next commit from it); make signoff --record from a clean clone beside the project folder in 96 min; 79 spare sets (711 cells 73.7 um2); placement estimate matched to extraction; clock leaves sized and balanced on a global-routing estimate; ECO stage skew swaps (16) and 15 ps margins; skew 44.5 ps at SS; 40.51 mW and 9846.4 um2 of cells; SIGNOFF FAIL on rebuilt only (release 1.1 views); 19 project checks pass but committed_views
+020-release,signoff,15.3,0.0,+18.6 (FF),0,0,21331,bde6c01; release run of release 1.2 (--release) from a clean clone beside the project folder in 89 min; rebuilt 5 of 5; record 16 of 16; SIGNOFF PASS 30 checks; 20 project checks; databases identical to run 019

@@ -10,10 +10,11 @@ identical copies in a column; the register ring, a timing broadcast and the
 results chain run from copy to copy through twin pins on the north and south
 edges.
 
-![floorplan by unit](runs/018-units.png)
+![floorplan by unit](runs/019-units.png)
 
-The picture shows the final layout of the release run with each cell coloured
-by its unit (`scripts/render_units.py`, `make unit-picture`). Subcarriers enter
+The picture shows the final layout of release 1.2 (runs 019 and 020, the same
+databases) with each cell coloured by its unit (`scripts/render_units.py`,
+`make unit-picture`). Subcarriers enter
 on the west edge into ingest, the reference generator and the 16 correlator
 lanes in the south-west. The channel accumulator's three RAMs stand in the
 north-west, and the operand buffer, the MAC units and their register files
@@ -27,49 +28,57 @@ lists every decisive run).
 
 ## Targets
 
-Figures from the release 1.2 candidate, run 019 (`runs/019-eco-ready-base.rst`,
-`runs/signoff.csv`): `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` on a clean
-clone of commit 192b004, whose views are committed. Its sign-off failed only
-`rebuilt`, as a candidate does against the previous release's views; the release
-run of release 1.2 has not been made, so release 1.1 (below) is still the last
-release signed off with nothing open.
+Figures from the release run of release 1.2, run 020 (`runs/020-release.rst`):
+`make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` on a clean clone of commit
+bde6c01 with an empty build folder. Verdict SIGNOFF PASS with nothing open
+(`rebuilt` 5 of 5), and all 20 project checks pass. Its databases are byte for
+byte those of the candidate run 019 (`runs/019-eco-ready-base.rst`), whose
+record holds the worst paths, the correlation tables and the pictures.
 
 | target (the specification's, or the project's where marked) | measured | run | met |
 |---|---|---|---|
-| core clock 1.0625 GHz, setup at SS and FF, func and shift, at least 10 ps | +15.3 ps at SS (func), +711.2 ps in shift | 019, sign-off slack and goals | yes |
-| hold at SS and FF, func and shift, at least 10 ps at FF | +18.6 ps at FF (func and shift), +45.0 ps at SS | 019, sign-off slack and goals | yes |
-| power at most 41.5 mW at TT, whole workload run | 40.51 mW (19.61 mW of it the SRAM estimates) | 019, sign-off power and goals | yes |
-| cell area at most 9,900 um2 | 9,846.4 um2 (73.7 um2 of it spare cells) | 019, sign-off placement and goals | yes |
-| clock insertion at most 350 ps at every corner | 317.5 ps at SS, 247.5 at TT, 210.5 at FF | 019, `make clock-report STAGE=9_final` | yes |
-| clock skew at the registers at most 45 ps at SS (project) | 44.5 ps at SS, 37.1 at TT, 33.1 at FF | 019, `make clock-branches STAGE=9_final` | yes |
-| clock slew at most 60 ps (TT) | 52.3 ps | 019, sign-off clocks | yes |
-| port skew within the budget (47.05 ps) | 16.2 ps at SS | 019, sign-off clocks | yes |
-| slew at most 320 ps | 297.2 ps at SS | 019, sign-off electrical | yes |
-| about 77,000 placed cells and eight SRAM macros at MAC_UNITS = 5 (the plan's Sizing section) | 76,414 placed cells (taps and fill aside, 711 spare cells among them), 68,827 synthesized; eight macros | 019, sign-off size | yes |
-| throughput 16 x U / 136 subcarriers a cycle, 625 M/s at MAC_UNITS = 5 | 625 M/s | 019, sign-off goals (bench capacity run) | yes |
-| outline frozen at 163.728 x 268.920 um (44,030 um2), 53% starting utilization | 44,030 um2; 52.7% at the floorplan | 019, sign-off goals, `make check-floorplan`, `make check-utilization` | yes |
-| routing clean, DRC, LVS | router markers 0, DRC 0, LVS clean | 019, sign-off routing, drc, lvs | yes |
-| static IR drop at most 2% per rail, fed at the M8 strap crossings | 1.34% (9.40 mV) at 40.5 mW | 019, sign-off ir | yes |
-| SLVT at most 28% of cells | 1.05% | 019, vt_share check | yes |
-| bench, coverage 90% of lines and branches | every bench run passes; 100% lines, 99.4% branches | 019, sign-off bench, coverage | yes |
-| mutants, 26 of 30 and 14 of 20 in control logic | 29 of 30 and 20 of 20; survivor 26 listed below | 019, sign-off mutants | yes |
-| equivalence, RTL against layout, gate-level bench | pass, with the spare cells in the layout | 019, sign-off equiv, rtl, gatesim | yes |
-| clock-domain crossings | 7 of 7 | 019, sign-off crossings | yes |
-| Liberty views within 5 ps or 2% of block STA, built and committed | pass at SS, TT and FF (the committed ones held to run 019's arcs by `scripts/check_views.py`) | 019, `make check-views` | yes |
-| four copies stamp in a column | 282 of 282 twin pins meet in drawn metal; notches empty; stripes aligned; no new DRC class at the abutments | 019, `make check-column-layout` | yes |
-| four copies timed flat (project) | every session passes at SS and FF, func and shift; 94 of 94 pairs at each abutment | 019, `make column-timing` | yes |
-| spare cells within 25 um of every placed cell, kept whole, tied, clocked and chained (project) | 79 sets; 21.7 um at worst | 019, `make check-spares` | yes |
-| timing broadcast, north pin to south pin, 3 cycles | 3 flops on every bit, and 3 cycles in every copy | 019, broadcast check, column test | yes |
-| scan: eight chains, shift through every chain | shift passes on 9_final | 019, `tests/scan/run.sh 9_final` | yes |
+| core clock 1.0625 GHz, setup at SS and FF, func and shift, at least 10 ps | +15.3 ps at SS (func), +711.2 ps in shift | 020, sign-off slack and goals | yes |
+| hold at SS and FF, func and shift, at least 10 ps at FF | +18.6 ps at FF (func and shift), +45.0 ps at SS | 020, sign-off slack and goals | yes |
+| power at most 41.5 mW at TT, whole workload run | 40.51 mW (19.61 mW of it the SRAM estimates) | 020, sign-off power and goals | yes |
+| cell area at most 9,900 um2 | 9,846.4 um2 (73.7 um2 of it spare cells) | 020, sign-off placement and goals | yes |
+| clock insertion at most 350 ps at every corner | 317.5 ps at SS, 247.5 at TT, 210.5 at FF | 020, `make clock-report STAGE=9_final` | yes |
+| clock skew at the registers at most 45 ps at SS (project) | 44.5 ps at SS, 37.1 at TT, 33.1 at FF | 020, `make clock-branches STAGE=9_final` | yes |
+| clock slew at most 60 ps (TT) | 52.3 ps | 020, sign-off clocks | yes |
+| port skew within the budget (47.05 ps) | 16.2 ps at SS | 020, sign-off clocks | yes |
+| slew at most 320 ps | 297.2 ps at SS | 020, sign-off electrical | yes |
+| about 77,000 placed cells and eight SRAM macros at MAC_UNITS = 5 (the plan's Sizing section) | 76,414 placed cells (taps and fill aside, 711 spare cells among them), 68,827 synthesized; eight macros | 020, sign-off size | yes |
+| throughput 16 x U / 136 subcarriers a cycle, 625 M/s at MAC_UNITS = 5 | 625 M/s | 020, sign-off goals (bench capacity run) | yes |
+| outline frozen at 163.728 x 268.920 um (44,030 um2), 53% starting utilization | 44,030 um2; 52.7% at the floorplan | 020, sign-off goals, `make check-floorplan`, `make check-utilization` | yes |
+| routing clean, DRC, LVS | router markers 0, DRC 0, LVS clean | 020, sign-off routing, drc, lvs | yes |
+| static IR drop at most 2% per rail, fed at the M8 strap crossings | 1.34% (9.40 mV) at 40.5 mW | 020, sign-off ir | yes |
+| SLVT at most 28% of cells | 1.05% | 020, vt_share check | yes |
+| bench, coverage 90% of lines and branches | every bench run passes; 100% lines, 99.4% branches | 020, sign-off bench, coverage | yes |
+| mutants, 26 of 30 and 14 of 20 in control logic | 29 of 30 and 20 of 20; survivor 26 listed below | 020, sign-off mutants | yes |
+| equivalence, RTL against layout, gate-level bench | pass, with the spare cells in the layout | 020, sign-off equiv, rtl, gatesim | yes |
+| clock-domain crossings | 7 of 7 | 020, sign-off crossings | yes |
+| Liberty views within 5 ps or 2% of block STA, built and committed | pass at SS, TT and FF (the committed ones, from run 019, equal the ones run 020 built and are held to its arcs by `scripts/check_views.py`) | 020, `make check-views` | yes |
+| four copies stamp in a column | 282 of 282 twin pins meet in drawn metal; notches empty; stripes aligned; no new DRC class at the abutments | 020, `make check-column-layout` | yes |
+| four copies timed flat (project) | every session passes at SS and FF, func and shift; 94 of 94 pairs at each abutment | 020, `make column-timing` | yes |
+| spare cells within 25 um of every placed cell, kept whole, tied, clocked and chained (project) | 79 sets; 21.7 um at worst | 020, `make check-spares` | yes |
+| timing broadcast, north pin to south pin, 3 cycles | 3 flops on every bit, and 3 cycles in every copy | 020, broadcast check, column test | yes |
+| scan: eight chains, shift through every chain | shift passes on 9_final | 020, `tests/scan/run.sh 9_final` | yes |
 
-## Release 1.2 (candidate, not released)
+## Release 1.2
 
-Release 1.2 makes the base ready for a metal-only functional ECO and takes
-release 1.1's open causes at their source. The function, RTL, bench, pins,
-outline and locked limits are release 1.1's. Main holds its flow and the views
-of its candidate run 019; the release run is still to be made.
+Release 1.2 is the tree of commit bde6c01: a base ready for a metal-only
+functional ECO, with release 1.1's open causes taken at their source. The
+function, RTL, bench, pins, outline and locked limits are release 1.1's. Its
+candidate run 019 (`runs/019-eco-ready-base.rst`, `--record` on a clean clone
+of 192b004) made the views that bde6c01 commits; its release run, run 020
+(`runs/020-release.rst`), was `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`
+on a fresh clone of bde6c01 placed beside the project's folder, with an empty
+build folder, in 89 minutes. Verdict: SIGNOFF PASS, 30 checks passed (lock,
+rebuilt 5 of 5, goals 6 of 6 and record 16 of 16 among them), with nothing
+open; 20 project checks passed, spares, column timing, the column layout check
+and the check of the committed views among them. Every database equals run
+019's. The commits after bde6c01 change only documents and run records.
 
-| figure | release 1.1 (run 018) | candidate (run 019) |
+| figure | release 1.1 (run 018) | release 1.2 (run 020) |
 |---|---|---|
 | power at TT, whole workload run | 40.70 mW | 40.51 mW |
 | cell area | 9,784.9 um2 | 9,846.4 um2 |
@@ -79,6 +88,8 @@ of its candidate run 019; the release run is still to be made.
 | clock insertion at SS, latest register | 324.8 ps | 317.5 ps |
 | clock leaves | 176 of 453 still BUFx24 | 459 BUFx8, 2 BUFx12, 1 BUFx16f, 2 BUFx24 |
 | data slew at SS | 256.1 ps | 297.2 ps |
+| IR drop, worst rail | 1.33% | 1.34% |
+| four copies timed flat | no such run | every session passes, 94 of 94 pairs at each abutment |
 
 How:
 
@@ -101,22 +112,35 @@ How:
   balanced after the sizing; far registers moved to a nearer leaf; the ECO
   stage takes early subtrees from SLVT to LVT on the extraction.
 - Column timing: `make column-timing` times four copies flat with the chip's
-  clock assumption of the integration notes.
+  clock assumption of the integration notes, which give its figures.
+
+Delivered: the LEF abstract, the Liberty models at SS, TT and FF and the pin
+order under `views/`, each opening with a line naming run 019, held by
+sign-off to the ones run 020 built (`[[rebuilt]]`). The LEF and the pin order
+are release 1.1's apart from that line; the integration notes compare the
+Liberty arcs with release 1.1's.
 
 Open items, each with its reason:
 
-- The release run (`--release` on a clean clone of the commit that holds run
-  019's views) has not been made; it is the next step. Until it passes,
-  release 1.1 is the last release signed off with nothing open.
-- Data slew rose from 256.1 to 297.2 ps (limit 320) and the repair buffers by
-  283 cells with the matched placement estimate; the cause was not traced
-  further.
+- Data slew rose from 256.1 to 297.2 ps (limit 320) on one net: a 94 um M3
+  wire from an INVx1 that runs beside a neighbour, extracted at 19.0 fF
+  against about 14.5 fF estimated; global route read 229.4 ps there, under the
+  repair's 240 ps target, and the next pin reads 244.1 ps routed (run record
+  020). The repair's 25% margin covers it; no flow change was made for it.
+- 283 more repair buffers than release 1.1 come from the timing-driven global
+  placement under the matched placement estimate, whose higher wire
+  resistance splits more long wires (run record 020: 2,637 with the platform's
+  values, 2,918 with the matched ones); their need was not checked one by one.
 - The trial ECO reaches only spares with a free M2 track over their pins, so
   its detours are long (up to 88 um).
 - The 7 ps of extra hold margin on scan links between clock leaves is no
   longer needed by run 019's hold correlation; it was kept.
-- The worst setup path at SS still starts at the operand buffer's slot pointer
-  (review row F1).
+- In the column run, hold at SS in shift from the column port `scan_in[2]`
+  reads +41.3 ps against sign-off's +45.0 ps, because the column run chooses
+  the port budgets' reference register again (integration notes, Column
+  timing).
+- The worst setup path at SS still starts at the operand buffer's slot
+  pointer (review row F1).
 - Mutant 26 survives; SRAM timing and power are typical-only estimates; the
   column check runs the deck on windows only; two RTL assertions fail at time
   0 from non-zero starts in plain RTL simulation (as in release 1.1).
@@ -162,7 +186,7 @@ trials and the before-and-after table; review rows P1 to P5 are in the review
 table.
 
 Delivered: the LEF abstract, the Liberty models at SS, TT and FF and the pin
-order in the tree of 7b3ea28 (`views/` now holds release 1.2's candidate
+order in the tree of 7b3ea28 (`views/` now holds release 1.2's
 views), each opening with a line naming run 017, held by
 sign-off to the ones just built (`[[rebuilt]]`). The LEF and the pin order are
 release 1.0's apart from that line; the Liberty models moved (the integration
@@ -217,7 +241,7 @@ Delivered:
 | GDS, netlist, SPEF, SDC | `build/flow/views/` after `make views` (build products, not committed) |
 
 Release 1.0's views are those of the tree of 57108f0 (`views/` now holds those
-of the release 1.2 candidate, run 019). Each opened with a line naming its generator and run 015, the run
+of release 1.2, run 019). Each opened with a line naming its generator and run 015, the run
 it was taken from; the sign-off command holds each to the one just built
 (`[[rebuilt]]`). The integration notes in `doc/` give the outline and
 stamping pitch, the pins, the port budgets, power and the column check.
@@ -272,9 +296,10 @@ Done:
 
 - Release 1.2, an ECO-ready base: spare cells, the placement estimate matched
   to extraction, skew at its cause, the column timed flat; candidate run 019
-  met every goal and its views are committed.
+  met every goal and its views were committed, and release run 020 signed
+  them off.
 
-Open: the release run of release 1.2 and the items under "Release 1.2" above.
+Open: the items under "Release 1.2" above.
 
 The RTL is **frozen** (see "RTL freeze" below). After the freeze an RTL
 change needs a reason from a report, a review or a failing test.
@@ -291,9 +316,10 @@ shifted by one site). The outline was sized from the synthesized netlist and
 its macros at the specification's 53% starting utilization, rounded up to the
 site and row grid: they take 52.7% of the L (8,608 um2 of cells and
 11,331 um2 of SRAMs, the floorplan stage of runs 013 to 016). After scan, the
-clock tree, repair and taps, cells, taps and macros take 56.18% of the L
-in release 1.1 (run 017, `make check-utilization`; 56.98% in release 1.0, run
-016); that is the final figure, not the outline's basis.
+clock tree, repair and taps, cells, taps and macros take 56.34% of the L
+in release 1.2 (run 020, `make check-utilization`; 56.18% in release 1.1, run
+017; 56.98% in release 1.0, run 016); that is the final figure, not the
+outline's basis.
 
 ## How to run
 
@@ -304,11 +330,11 @@ command, which is the project's sign-off. Only its verdict SIGNOFF PASS signs
 the design off.
 
     bash .ci/run                 # the test command: lock, model, bench, coverage and mutants, flow to global placement
-    make gds                     # synthesis to the final database and GDS (build/flow), about 57 minutes on 8 threads (run 019)
+    make gds                     # synthesis to the final database and GDS (build/flow), about 49 minutes on 8 threads (run 020)
     make views                   # GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order
     make check-column-layout     # four copies of the final GDS stamped in a column
     make unit-picture            # the layout picture by unit (build/flow/reports/units.png)
-    make signoff                 # all of the above, the sign-off command and the project checks (96 min, run 019)
+    make signoff                 # all of the above, the sign-off command and the project checks (89 min, run 020)
     make power-estimate STAGE=7_1_grt ACTIVITY=...   # power by group at TT from a workload run's activity, before routing
     make hold-correlation        # hold at FF by path class, global route against the routed design
     make check-spares            # spare sets whole, tied, clocked and chained, and near every cell (SPARE_STAGE=9_final)

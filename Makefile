@@ -144,10 +144,12 @@ clock-branches: $(B)/$(STAGE).odb | $(KIT_LIBS)
 	  grep -E "registers|FAIL" $(B)/reports/clock_branches_$(STAGE)_$$corner.txt; \
 	done; exit $$status
 
-# the branch report must fail on a register taken off its clock and on a late leaf
-check-clock-branches-faults: $(B)/6_cts.odb | $(KIT_LIBS)
+# The branch report must fail on a register taken off its clock and on a late leaf. A build
+# folder that holds only the final products takes CLOCK_FAULT_STAGE=9_final, read with its SPEF.
+CLOCK_FAULT_STAGE ?= 6_cts
+check-clock-branches-faults: $(B)/$(CLOCK_FAULT_STAGE).odb | $(KIT_LIBS)
 	@for fault in unclocked late; do \
-	  if FLOW_CORNERS=ss REPORT_ODB=$(B)/6_cts.odb REPORT_FAULT=$$fault $(OPENROAD) flow/clock_branches.tcl \
+	  if FLOW_CORNERS=ss REPORT_ODB=$(B)/$(CLOCK_FAULT_STAGE).odb REPORT_FAULT=$$fault$(if $(filter 9_final,$(CLOCK_FAULT_STAGE)), REPORT_SPEF=$(B)/9_final.spef) $(OPENROAD) flow/clock_branches.tcl \
 	      > $(B)/logs/clock_branches_fault_$$fault.log 2>&1; \
 	  then echo "fault $$fault: not caught"; exit 1; else echo "fault $$fault: caught"; fi; \
 	done
@@ -170,12 +172,16 @@ check-floorplan-faults: $(B)/4_gplace.odb
 
 # Spare cells: sets whole and tied, flops clocked and chained, every cell within 25 um of each kind.
 # make check-spares SPARE_STAGE=4_gplace; the planted faults run on the globally placed database.
+# After a metal-only ECO: make check-spares SPARES_USED=<used_spares.txt> SPARES_REFERENCE=<start odb>
 SPARE_STAGE ?= 9_final
 check-spares: $(B)/$(SPARE_STAGE).odb
-	$(ODB_PYTHON) scripts/check_spares.py $< --distances $(B)/reports/spare_distance_$(SPARE_STAGE).tsv
+	$(ODB_PYTHON) scripts/check_spares.py $< --distances $(B)/reports/spare_distance_$(SPARE_STAGE).tsv$(if $(SPARES_USED), --used $(SPARES_USED) --reference $(SPARES_REFERENCE))
 
+# The faults of the used list build on a trial use of one spare buffer, which must pass alone.
+SPARE_FAULT_STAGE ?= 4_gplace
 SPARE_FAULTS = region:within untie:tie resize:resized unclock:clock unchain:chain
-check-spares-faults: $(B)/4_gplace.odb
+SPARE_USED_FAULTS = unlisted:unlisted unused_listed:unchanged moved:moved missing_listed:missing
+check-spares-faults: $(B)/$(SPARE_FAULT_STAGE).odb
 	@mkdir -p $(B)/logs
 	@for entry in $(SPARE_FAULTS); do \
 	  fault=$${entry%%:*}; word=$${entry#*:}; \
@@ -183,6 +189,20 @@ check-spares-faults: $(B)/4_gplace.odb
 	  status=$$?; \
 	  if [ $$status -ne 0 ] && grep "^FAIL" $(B)/logs/spare_fault_$$fault.log | grep -q "$$word"; \
 	  then echo "fault $$fault: caught ($$(grep -m1 '^FAIL' $(B)/logs/spare_fault_$$fault.log))"; \
+	  else echo "fault $$fault: not caught (exit $$status)"; exit 1; fi; \
+	done
+	@: > $(B)/logs/spares_used_none.txt
+	@if $(ODB_PYTHON) scripts/check_spares.py $< --used $(B)/logs/spares_used_none.txt --reference $< --trial-use \
+	    > $(B)/logs/spare_trial_use.log 2>&1 && grep -q "^trial use:" $(B)/logs/spare_trial_use.log; \
+	then echo "trial use: passes ($$(grep -m1 '^trial use:' $(B)/logs/spare_trial_use.log))"; \
+	else echo "trial use: fails, see $(B)/logs/spare_trial_use.log"; exit 1; fi
+	@for entry in $(SPARE_USED_FAULTS); do \
+	  fault=$${entry%%:*}; word=$${entry#*:}; log=$(B)/logs/spare_fault_$$fault.log; \
+	  $(ODB_PYTHON) scripts/check_spares.py $< --used $(B)/logs/spares_used_none.txt --reference $< --damage $$fault \
+	    > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^trial use:" $$log && grep "^FAIL" $$log | grep -q "$$word"; \
+	  then echo "fault $$fault: caught ($$(grep '^FAIL' $$log | grep -m1 "$$word"))"; \
 	  else echo "fault $$fault: not caught (exit $$status)"; exit 1; fi; \
 	done
 
@@ -267,3 +287,6 @@ power-sources: $(B)/2_floorplan.odb scripts/power_sources.py
 include flow/signoff.mk
 
 include flow/eco_trial.mk
+
+include flow/rev2.mk
+include flow/eco_rev2.mk

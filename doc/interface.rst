@@ -476,8 +476,8 @@ Registers
    * - 0x00
      - ID
      - read
-     - 0x5C0D_0501
-     - 31:16 0x5C0D, 15:8 MAC_UNITS, 7:0 revision 1
+     - 0x5C0D_0502
+     - 31:16 0x5C0D, 15:8 MAC_UNITS, 7:0 revision: 2 (revision 1 read 0x5C0D_0501)
    * - 0x01
      - CONTROL
      - read, write
@@ -498,7 +498,8 @@ Registers
      - read
      - 0x0000_0002
      - 0 ``core_in_reset``; 1 ``reload``; 2 ``configured``; 3 ``window_open``;
-       15:8 last window number seen
+       4 ``window_missed`` (revision 2; revision 1 read 0 here); 15:8 last window
+       number seen
    * - 0x10 to 0x1F
      - SEED0 to SEED15
      - read, write
@@ -523,6 +524,38 @@ a few ring cycles old. While the core is in reset, STATUS reads as 0x0000_0001
 and every response has ``core_in_reset`` set. ``reload`` is 1 from a core
 reset until the core has taken a configuration, and ``configured`` is its
 inverse.
+
+Revision 2 of the function differs from revision 1 in the ID value and in STATUS bit 4
+alone; ports, pins, packets, the results chain, the timing broadcast and the throughput are
+the same. A controller tells the revisions apart by ID bits 7:0.
+
+``window_missed`` (revision 2) becomes 1 when the core answers a window start with a
+``dropped`` header-only packet, or loses a window start because four packets are owed (the
+last two rows of the table in Windows). It stays 1 until the core next takes a configuration
+from a commit, or until a core reset. It reaches STATUS through the status handshake like the
+other bits, so it may be a few ring cycles old. While the core is in reset STATUS reads
+0x0000_0001 (bit 4 is 0), and the bit is 0 from the core reset until a window start sets it
+again. A ring reset alone keeps it, as it keeps the other STATUS bits.
+
+The core takes a configuration through a synchronizer, so the core cycle of the taking is not
+fixed at the ports. Let E be the rising edge of ``ring_clk`` that follows the one which samples
+the seventh byte of a COMMIT write that sends a configuration (the edge at which COMMIT.busy
+becomes 1). For a window start that is dropped or lost, with its command on ``timing_in`` at a
+rising edge of ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge of the command
+     - ``window_missed`` once the configuration is taken
+   * - at or before E
+     - 0, unless a later start sets it again
+   * - more than E and less than 3 core cycles after E
+     - either value
+   * - 3 core cycles after E or later
+     - 1
+
+A window start with no drop or loss does not change the bit.
 
 INJECT arms, at every accepted window start, one corrupted write: the first
 write of a channel entry into the chosen bank (bank = entry mod 3) in that

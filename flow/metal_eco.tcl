@@ -15,7 +15,12 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $eco/scratch.def
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# An ECO may hold the router below the top layer, to keep the upper masks as they are
+set top_layer $::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(ECO_MAX_ROUTING_LAYER)]} {
+  set top_layer $::env(ECO_MAX_ROUTING_LAYER)
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer
 
 # The held wires take most of the capacity that the global router counts, so overflow is
 # allowed: the guides only steer the detailed router, which checks every shape.

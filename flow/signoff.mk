@@ -1,13 +1,28 @@
 # Whole sign-off from a clean checkout: every stage to GDS, the views, the sign-off command and
-# the project checks. make signoff
+# the project checks for release 1.2, then the same for revision 2 on its ECO'd database. make signoff
 
 SIGNOFF_LOG = $(B)/logs/signoff_run.log
+CHECKS_LOG = $(B)/logs/project_checks.log
+REV2_SIGNOFF_LOG = $(REV2)/flow/logs/signoff_run.log
+REV2_CHECKS_LOG = $(REV2)/flow/logs/project_checks.log
 
-.PHONY: signoff signoff-run project-checks
-signoff: signoff-run project-checks
-	@grep "^SIGNOFF " $(SIGNOFF_LOG)
-	@grep "^project checks:" $(B)/logs/project_checks.log
-	@grep -q "^SIGNOFF \(PASS\|OPEN\)" $(SIGNOFF_LOG) && ! grep -q "^project checks:.* [1-9][0-9]* failed" $(B)/logs/project_checks.log
+# Verdict and project checks of each level, given as SIGNOFF_LOG:CHECKS_LOG. The status fails
+# unless every level is PASS or OPEN and none of its project checks failed.
+define signoff_verdicts
+status=0; \
+for pair in $(1); do \
+  run=$${pair%%:*}; checks=$${pair#*:}; \
+  grep "^SIGNOFF " $$run || echo "no sign-off verdict in $$run"; \
+  grep "^project checks:" $$checks || echo "no project checks summary in $$checks"; \
+  grep -q "^SIGNOFF \(PASS\|OPEN\)" $$run && grep -q "^project checks:" $$checks \
+    && ! grep -q "^project checks:.* [1-9][0-9]* failed" $$checks || status=1; \
+done; \
+exit $$status
+endef
+
+.PHONY: signoff signoff-run project-checks rev2-signoff rev2-signoff-run rev2-project-checks
+signoff: signoff-run project-checks rev2-signoff-run rev2-project-checks
+	@$(call signoff_verdicts,$(SIGNOFF_LOG):$(CHECKS_LOG) $(REV2_SIGNOFF_LOG):$(REV2_CHECKS_LOG))
 
 signoff-run: gds views $(MACRO_VIEWS)
 	@mkdir -p $(B)/logs
@@ -15,4 +30,19 @@ signoff-run: gds views $(MACRO_VIEWS)
 
 project-checks: gds views
 	@mkdir -p $(B)/logs
-	-NUM_THREADS=$(NUM_THREADS) scripts/project_checks.sh 2>&1 | tee $(B)/logs/project_checks.log
+	-NUM_THREADS=$(NUM_THREADS) scripts/project_checks.sh $(B) 2>&1 | tee $(CHECKS_LOG)
+
+# revision 2
+rev2-signoff: rev2-signoff-run rev2-project-checks
+	@$(call signoff_verdicts,$(REV2_SIGNOFF_LOG):$(REV2_CHECKS_LOG))
+
+rev2-signoff-run: rev2-tree rev2-synth rev2-eco rev2-views $(MACRO_VIEWS)
+	@mkdir -p $(REV2)/flow/logs
+	-signoff run signoff/sounding_correlator_rev2.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(REV2_SIGNOFF_LOG)
+
+# The spare check holds the used spares to the database that the ECO started from.
+rev2-project-checks: rev2-tree rev2-eco rev2-views
+	@mkdir -p $(REV2)/flow/logs
+	-NUM_THREADS=$(NUM_THREADS) CHECK_RTL=$(REV2_TREE)/rtl COMMITTED_VIEWS=views/rev2 \
+	  SPARES_USED=$(REV2)/eco/used_spares.txt SPARES_REFERENCE=$(B)/9_final.odb \
+	  scripts/project_checks.sh $(REV2)/flow 2>&1 | tee $(REV2_CHECKS_LOG)

@@ -20,7 +20,7 @@ import sys
 import odb
 from openroad import Design, Tech
 
-from metal_eco_shapes import layer_boxes
+from metal_eco_shapes import pin_blockers
 
 SPARE = re.compile(r"^spare_(.+)_(tielo|tiehi|nor2|inv0|inv1|buf|nand2|aoi22|flop)$")
 SYMMETRIC = re.compile(r"^(NAND2|NOR2|AND2|OR2|XOR2|XNOR2)x")
@@ -119,52 +119,7 @@ def only_output(inst):
     return outputs[0]
 
 
-# Reachable spare pins. The base is routed over unused spares, and the router's pin access does
-# not see held wires, so a spare pin under held M2 ends in a short that no router iteration
-# clears (the output of spare_36_buf in the first spare trial). A pin counts as reachable if an
-# M2 track over its M1 shape has no other net's M2 within 150 nm along the track and 30 nm
-# across it, and no other net's V1 within 60 nm.
-KEEP_OUT = {"M2": (150, 30), "V1": (60, 60)}
-BUCKET = 1000
-
-
-def pin_blockers(sets):
-    tracks = list(block.findTrackGrid(block.getTech().findLayer("M2")).getGridY())
-    points = {}
-    buckets = {}
-    for spares in sets.values():
-        for spare in spares.values():
-            for iterm in spare.getITerms():
-                if iterm.getSigType() in ("POWER", "GROUND"):
-                    continue
-                for layer, rect in iterm.getGeometries():
-                    if layer.getName() != "M1":
-                        continue
-                    x = (rect.xMin() + rect.xMax()) // 2
-                    for y in tracks:
-                        if rect.yMin() <= y <= rect.yMax():
-                            key = (pin_name(iterm), x, y)
-                            points[key] = set()
-                            buckets.setdefault((x // BUCKET, y // BUCKET), []).append(key)
-    for net in block.getNets():
-        if net.getWire() is None:
-            continue
-        for layer, x1, y1, x2, y2 in layer_boxes(net.getWire()):
-            if layer not in KEEP_OUT:
-                continue
-            along, across = KEEP_OUT[layer]
-            for bx in range((x1 - along) // BUCKET, (x2 + along) // BUCKET + 1):
-                for by in range((y1 - across) // BUCKET, (y2 + across) // BUCKET + 1):
-                    for key in buckets.get((bx, by), ()):
-                        _, x, y = key
-                        if x1 - along < x < x2 + along and y1 - across < y < y2 + across:
-                            points[key].add(net.getName())
-    blockers = {}
-    for (pin, x, y), names in points.items():
-        blockers.setdefault(pin, []).append(names)
-    return blockers
-
-
+# Reachable spare pins: see pin_blockers in metal_eco_shapes.
 def reachable(spare, spare_set, target):
     ours = {target, f"spare_{spare_set}_tielo", f"spare_{spare_set}_tiehi"}
     for iterm in (first_input(spare), only_output(spare)):
@@ -257,7 +212,7 @@ for row in rows:
 before_cone = cone_endpoints(targets)
 
 sets = free_spares()
-blockers = pin_blockers(sets)
+blockers = pin_blockers(block, [spare for spares in sets.values() for spare in spares.values()])
 used_sets = []
 changed = set()
 cut_nets = set()

@@ -63,3 +63,49 @@ def layer_boxes(wire):
         else:
             layer, *box = shape
             yield (layer.getName(), *box)
+
+
+# Reachable spare pins. The base is routed over unused spares, and the router's pin access does
+# not see held wires, so a spare pin under held M2 ends in a short that no router iteration
+# clears (the output of spare_36_buf in the first spare trial). A pin counts as reachable if an
+# M2 track over its M1 shape has no other net's M2 within 150 nm along the track and 30 nm
+# across it, and no other net's V1 within 60 nm.
+KEEP_OUT = {"M2": (150, 30), "V1": (60, 60)}
+BUCKET = 1000
+
+
+def pin_blockers(block, insts):
+    """{INSTANCE/PIN: [names of the nets near one M2 access point], one set per point}"""
+    tracks = list(block.findTrackGrid(block.getTech().findLayer("M2")).getGridY())
+    points = {}
+    buckets = {}
+    for inst in insts:
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for layer, rect in iterm.getGeometries():
+                if layer.getName() != "M1":
+                    continue
+                x = (rect.xMin() + rect.xMax()) // 2
+                for y in tracks:
+                    if rect.yMin() <= y <= rect.yMax():
+                        key = (f"{inst.getName()}/{iterm.getMTerm().getName()}", x, y)
+                        points[key] = set()
+                        buckets.setdefault((x // BUCKET, y // BUCKET), []).append(key)
+    for net in block.getNets():
+        if net.getWire() is None:
+            continue
+        for layer, x1, y1, x2, y2 in layer_boxes(net.getWire()):
+            if layer not in KEEP_OUT:
+                continue
+            along, across = KEEP_OUT[layer]
+            for bx in range((x1 - along) // BUCKET, (x2 + along) // BUCKET + 1):
+                for by in range((y1 - across) // BUCKET, (y2 + across) // BUCKET + 1):
+                    for key in buckets.get((bx, by), ()):
+                        _, x, y = key
+                        if x1 - along < x < x2 + along and y1 - across < y < y2 + across:
+                            points[key].add(net.getName())
+    blockers = {}
+    for (pin, x, y), names in points.items():
+        blockers.setdefault(pin, []).append(names)
+    return blockers

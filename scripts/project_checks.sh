@@ -1,15 +1,48 @@
 #!/bin/bash
 # Project checks on the final database, beside the sign-off command. A check that fails while its
 # key stands in signoff/pending counts as open; any other failure makes the exit status 1.
+#
+# scripts/project_checks.sh [BUILD]    (BUILD defaults to $BUILD, else build/flow)
+# For another build folder, such as revision 2's:
+#   CHECK_RTL=build/rev2/tree/rtl COMMITTED_VIEWS=views/rev2 SPARES_USED=build/rev2/eco/used_spares.txt \
+#   SPARES_REFERENCE=<database the ECO started from> scripts/project_checks.sh build/rev2/flow
 set -u
 cd "$(dirname "$0")/.."
 
 threads=${NUM_THREADS:-8}
-log=build/flow/logs/project_checks
-mkdir -p "$log"
+build=${1:-${BUILD:-build/flow}}
+build=${build%/}
+rtl=${CHECK_RTL:-}
+committed=${COMMITTED_VIEWS:-views}
+used=${SPARES_USED:-}
+reference=${SPARES_REFERENCE:-}
+log=$build/logs/project_checks
+mkdir -p "$log" "$build/reports"
 passed=()
 open=()
 failed=()
+
+# Another build folder is taken to hold only the final products (FINAL_ONLY=0 if it holds every
+# stage). Make is told never to remake them, because their rules would run the flow again from
+# the stages before, which are not there. The clock faults then go on the final database.
+final_only=${FINAL_ONLY:-0}
+[ "$build" = build/flow ] || final_only=${FINAL_ONLY:-1}
+guards=()
+clock_fault_stage=6_cts
+if [ "$final_only" = 1 ]; then
+  for product in odb def v spef sdc gds; do
+    guards+=(-o "$build/9_final.$product")
+  done
+  clock_fault_stage=9_final
+fi
+run_make() {
+  make -s "${guards[@]}" B="$build" "$@"
+}
+
+spare_arguments=()
+[ -z "$used" ] || spare_arguments=(SPARES_USED="$used" SPARES_REFERENCE="$reference")
+echo "build folder $build (final products only: $final_only), RTL ${rtl:-rtl}, committed views $committed," \
+  "used spares ${used:-none}"
 
 pending_key() {
   [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
@@ -30,26 +63,31 @@ check() {
   fi
 }
 
-check vt_share openroad -exit -no_init -threads 2 -python scripts/check_vt_share.py build/flow/9_final.odb
-check broadcast python3 scripts/check_broadcast.py build/flow/9_final.odb
-check scan_shift tests/scan/run.sh 9_final
-check column tests/column/run.sh
-check reset_xcheck tests/reset_xcheck/run.sh
-check spares make -s check-spares SPARE_STAGE=9_final
-check floorplan openroad -exit -no_init -threads "$threads" -python scripts/check_floorplan.py build/flow/9_final.odb
-check utilization make -s check-utilization
-check utilization_faults make -s check-utilization-faults
-check lef_pins make -s check-lef
-check clock_insertion make -s clock-report STAGE=9_final
-check clock_branches make -s clock-branches STAGE=9_final
-check clock_branches_faults make -s check-clock-branches-faults
-check views make -s check-views
-check views_faults make -s check-views-faults
-check committed_views make -s check-committed-views
-check column_layout make -s check-column-layout
-check column_layout_faults make -s check-column-layout-faults
-check column_timing make -s column-timing
-check column_timing_faults make -s check-column-timing-faults
+check vt_share openroad -exit -no_init -threads 2 -python scripts/check_vt_share.py "$build/9_final.odb"
+check broadcast python3 scripts/check_broadcast.py "$build/9_final.odb"
+check scan_shift tests/scan/run.sh 9_final --build "$build"
+if [ -n "$rtl" ]; then
+  check column tests/column/run.sh --rtl "$rtl" --out "$build/checks/column"
+  check reset_xcheck tests/reset_xcheck/run.sh --rtl "$rtl" --out "$build/checks/reset_xcheck"
+else
+  check column tests/column/run.sh
+  check reset_xcheck tests/reset_xcheck/run.sh
+fi
+check spares run_make check-spares SPARE_STAGE=9_final "${spare_arguments[@]}"
+check floorplan openroad -exit -no_init -threads "$threads" -python scripts/check_floorplan.py "$build/9_final.odb"
+check utilization run_make check-utilization
+check utilization_faults run_make check-utilization-faults
+check lef_pins run_make check-lef
+check clock_insertion run_make clock-report STAGE=9_final
+check clock_branches run_make clock-branches STAGE=9_final
+check clock_branches_faults run_make check-clock-branches-faults CLOCK_FAULT_STAGE=$clock_fault_stage
+check views run_make check-views
+check views_faults run_make check-views-faults
+check committed_views run_make check-committed-views COMMITTED_VIEWS="$committed"
+check column_layout run_make check-column-layout
+check column_layout_faults run_make check-column-layout-faults
+check column_timing run_make column-timing
+check column_timing_faults run_make check-column-timing-faults
 
 echo "project checks: ${#passed[@]} passed, ${#open[@]} open, ${#failed[@]} failed ${failed[*]}"
 [ "${#failed[@]}" -eq 0 ]

@@ -1,16 +1,51 @@
 #!/bin/bash
 # Four-copy column simulation, which exits non-zero unless the run ends with COLUMN PASS
+# Usage: tests/column/run.sh [--rtl FOLDER] [--out FOLDER]
 set -u
 cd "$(dirname "$0")/../.."
 
+usage() {
+  echo "usage: tests/column/run.sh [--rtl FOLDER] [--out FOLDER]"
+  echo "COLUMN FAIL (usage)"
+  exit 1
+}
+
+rtl=""
 build=build/column
+while [ $# -gt 0 ]; do
+  [ $# -ge 2 ] || usage
+  case "$1" in
+    --rtl) rtl=${2%/} ;;
+    --out) build=$2 ;;
+    *) usage ;;
+  esac
+  shift 2
+done
 mkdir -p "$build"
 
+# Another RTL folder brings its own tree: the file list and the reference model are taken from
+# beside it when that tree has them, because a functional ECO changes the model with the RTL.
+list=design.json
+reference=tb/sounding_reference_pkg.sv
+if [ -n "$rtl" ]; then
+  tree=$(dirname "$rtl")
+  [ -f "$tree/design.json" ] && list=$tree/design.json
+  [ -f "$tree/$reference" ] && reference=$tree/$reference
+fi
+
 # Design files from design.json, else every module in rtl/
-if [ -f design.json ]; then
-  design_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+if [ -f "$list" ]; then
+  design_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$list")
 else
+  list=rtl
   design_files=$(ls rtl/*.sv)
+fi
+if [ -n "$rtl" ]; then
+  design_files=$(for file in $design_files; do printf "%s " "${file/#rtl\//$rtl/}"; done)
+  for file in $design_files; do
+    [ -f "$file" ] || { echo "COLUMN FAIL (no design file $file)"; exit 1; }
+  done
+  echo "column: RTL from $rtl, file list $list, reference $reference"
 fi
 macro_models="tests/column/ICGx1_ASAP7_75t_L.v"
 for model in models/fakeram7_2048x39.v models/fakeregfile_64x64.v; do
@@ -22,7 +57,7 @@ done
 
 if ! verilator --binary --timing -Wno-fatal -j 2 --top-module sounding_column_tb \
     --Mdir "$build/obj" -o sounding_column_tb \
-    tb/sounding_reference_pkg.sv $macro_models $design_files tests/column/sounding_column_tb.sv \
+    $reference $macro_models $design_files tests/column/sounding_column_tb.sv \
     > "$build/build.log" 2>&1; then
   grep -m 10 "%Error" "$build/build.log"
   echo "COLUMN FAIL (build, see $build/build.log)"

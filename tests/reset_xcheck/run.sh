@@ -1,8 +1,10 @@
 #!/bin/bash
 # Four-state reset simulation of the RTL; exits non-zero unless the run ends with RESET XCHECK PASS.
-# Usage: tests/reset_xcheck/run.sh [--damage x_input|no_reset]
+# Usage: tests/reset_xcheck/run.sh [--rtl FOLDER] [--out FOLDER] [--damage x_input|no_reset]
 set -u
 cd "$(dirname "$0")/../.."
+
+usage="usage: tests/reset_xcheck/run.sh [--rtl FOLDER] [--out FOLDER] [--damage x_input|no_reset]"
 
 fail() {
   echo "$1"
@@ -11,21 +13,43 @@ fail() {
 }
 
 damage=""
-if [ "${1:-}" = "--damage" ]; then
-  damage=${2:-}
-  case "$damage" in
-    x_input|no_reset) ;;
-    *) fail "unknown damage '$damage'" ;;
+rtl=""
+build=""
+while [ $# -gt 0 ]; do
+  [ $# -ge 2 ] || fail "$usage"
+  case "$1" in
+    --damage) damage=$2 ;;
+    --rtl) rtl=${2%/} ;;
+    --out) build=$2 ;;
+    *) fail "$usage" ;;
   esac
-fi
+  shift 2
+done
+case "$damage" in
+  ""|x_input|no_reset) ;;
+  *) fail "unknown damage '$damage'" ;;
+esac
 
-build=build/checks/reset_xcheck${damage:+_$damage}
+[ -n "$build" ] || build=build/checks/reset_xcheck${damage:+_$damage}
 rm -rf "$build"
 mkdir -p "$build/rtl"
 
 command -v iverilog >/dev/null || fail "iverilog not found"
-design_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
-  fail "no design file list in design.json"
+
+# Another RTL folder takes the file list of its own tree when that tree has one.
+list=design.json
+[ -n "$rtl" ] && [ -f "$(dirname "$rtl")/design.json" ] && list=$(dirname "$rtl")/design.json
+design_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$list") ||
+  fail "no design file list in $list"
+source_dir=rtl
+if [ -n "$rtl" ]; then
+  source_dir=$rtl
+  design_files=$(for file in $design_files; do printf "%s " "${file/#rtl\//$rtl/}"; done)
+  for file in $design_files; do
+    [ -f "$file" ] || fail "no design file $file"
+  done
+  echo "reset xcheck: RTL from $rtl, file list $list"
+fi
 
 # Icarus 13 stops on two constructs of the RTL: a bit of a two-dimensional packed port taken at two
 # loop indexes (operand_crossbar) and a for loop without an initial statement (leakage_engine,
@@ -41,19 +65,19 @@ compat_copy() {
   fi
 }
 
-if grep -q 'select\[unit\]\[index\]' rtl/operand_crossbar.sv; then
-  compat_copy rtl/operand_crossbar.sv \
+if grep -q 'select\[unit\]\[index\]' "$source_dir/operand_crossbar.sv"; then
+  compat_copy "$source_dir/operand_crossbar.sv" \
     -e 's/^\(\s*\)logic \[31:0\]\[19:0\] candidates;/&\n\1logic [32*MAC_UNITS-1:0] first_flat;\n\1logic [32*MAC_UNITS-1:0] second_flat;\n\1assign first_flat = first_select;\n\1assign second_flat = second_select;/' \
     -e 's/first_select\[unit\]\[index\]/first_flat[32 * unit + index]/' \
     -e 's/second_select\[unit\]\[index\]/second_flat[32 * unit + index]/'
   grep -q 'first_flat = first_select' "$build/rtl/operand_crossbar.sv" ||
     fail "operand_crossbar.sv changed, the flattening rewrite no longer fits"
 fi
-compat_copy rtl/leakage_engine.sv -e 's/for (; \([a-z_]*\) </for (\1 = \1; \1 </'
+compat_copy "$source_dir/leakage_engine.sv" -e 's/for (; \([a-z_]*\) </for (\1 = \1; \1 </'
 
 # no_reset plants an RTL fault in a run-time copy: the south buffer count loses its reset.
 if [ "$damage" = no_reset ]; then
-  compat_copy rtl/results_chain.sv -e 's/^\(\s*\)out_count <= 2.d0;/\1out_count <= out_count;/'
+  compat_copy "$source_dir/results_chain.sv" -e 's/^\(\s*\)out_count <= 2.d0;/\1out_count <= out_count;/'
   grep -q "out_count <= out_count;" "$build/rtl/results_chain.sv" || fail "damage no_reset did not apply"
 fi
 

@@ -1,9 +1,12 @@
 #!/bin/bash
 # Scan shift simulation of the stitched netlist of one flow stage; exits non-zero unless the run
 # ends with SCAN SHIFT PASS.
-# Usage: tests/scan/run.sh STAGE [--damage skip|enable]    (STAGE as in build/flow/STAGE.odb)
+# Usage: tests/scan/run.sh STAGE [--build FOLDER] [--damage skip|enable]
+#   reads FOLDER/STAGE.odb (FOLDER defaults to build/flow)
 set -u
 cd "$(dirname "$0")/../.."
+
+usage="usage: tests/scan/run.sh STAGE [--build FOLDER] [--damage skip|enable]"
 
 fail() {
   echo "$1"
@@ -12,18 +15,29 @@ fail() {
 }
 
 stage=${1:-}
-[ -n "$stage" ] || fail "usage: tests/scan/run.sh STAGE [--damage skip|enable]"
+[ -n "$stage" ] || fail "$usage"
+shift
+folder=build/flow
 damage=""
-if [ "${2:-}" = "--damage" ]; then
-  damage=${3:-}
-  case "$damage" in
-    skip|enable) ;;
-    *) fail "unknown damage '$damage'" ;;
+while [ $# -gt 0 ]; do
+  [ $# -ge 2 ] || fail "$usage"
+  case "$1" in
+    --build) folder=${2%/} ;;
+    --damage) damage=$2 ;;
+    *) fail "$usage" ;;
   esac
-fi
+  shift 2
+done
+case "$damage" in
+  ""|skip|enable) ;;
+  *) fail "unknown damage '$damage'" ;;
+esac
 
-database=build/flow/$stage.odb
-build=build/checks/scan/$stage${damage:+_$damage}
+# Scratch files of another build folder stay inside it.
+database=$folder/$stage.odb
+scratch=build/checks
+[ "$folder" = build/flow ] || scratch=$folder/checks
+build=$scratch/scan/$stage${damage:+_$damage}
 rm -rf "$build"
 mkdir -p "$build"
 

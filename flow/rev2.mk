@@ -84,7 +84,7 @@ rev2-synth: $(REV2)/design.json
 # because their rules would run the flow again from stages that this folder lacks. Views older
 # than the final database are removed first, since -o would keep them.
 REV2_FINAL = $(foreach product,odb def v spef sdc gds,$(REV2)/flow/9_final.$(product))
-REV2_VIEWS_RUN ?=
+REV2_VIEWS_RUN ?= 021
 rev2-views:
 	@test -n "$(REV2_VIEWS_RUN)" || { echo "rev2-views: REV2_VIEWS_RUN must name the run that revision 2's views come from"; exit 1; }
 	@ls $(REV2_FINAL) > /dev/null

@@ -55,8 +55,12 @@ scheme = "qualified"
 from = ["u_window_control.status_word"]
 reason = "status held under the four-phase status handshake"
 
-# OPEN: the window_missed bit of the status word is held by a spare flop that the ECO wires in.
-# Its qualified crossing goes here, under the name that the ECO gives that flop.
+# window_missed of the status word is held by a spare flop that the ECO wires in (eco/rev2_gates.tsv,
+# slot status), on the same handshake as the rest of the word.
+[[crossing]]
+scheme = "qualified"
+from = ["spare_52_flop"]
+reason = "status word bit window_missed, held by the core from its request until the acknowledge"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -90,8 +94,8 @@ built = "build/rev2/flow/views/pin_order.tsv"
 [frozen]
 start = "build/flow/9_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "revision 2 is a metal-only ECO on release 1.2's final database: cells, fill, pins, outline and clock tree stay, and only spare cells are wired in on the lower metals"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "revision 2 is a metal-only ECO on release 1.2's final database: cells, fill, pins, outline and clock tree stay, and the spares are wired in on M1 to M4 alone"
 
 # Metal-only change: spare cells are wired in, and no cell is added, removed, moved or resized
 [[goal]]
@@ -110,10 +114,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# OPEN: placeholder until the planned count of rerouted nets is set
+# The plan's count: 34 new nets, 22 tapped nets, the tie nets of the used spares and the nets
+# rerouted to free spare pins (design plan, "Revision 2 on spare cells")
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 77
 
 # Revision 2's own RTL faults, each planted in build/rev2/tree/rtl
 [[fault]]

@@ -6,7 +6,8 @@ cases S1 to S5 from a second review of the plan, F1 from the first
 whole-block sign-off runs after the RTL freeze, P1 to P5 from the review
 of the plan for release 1.1 (power and area recovery), and L1 to L5 from the
 review of the plan for release 1.2 (spare cells, the wire estimate, skew and
-the column timed flat). Each row gives the failing
+the column timed flat), and M1 to M5 from the review of the plan for release
+1.3 (revision 2 as a metal-only ECO). Each row gives the failing
 case, its severity, the fix taken into the specification, and the test or run
 that covers it. Where the
 covering test does not exist yet, the row says so.
@@ -282,3 +283,61 @@ covering test does not exist yet, the row says so.
        297.2 ps routed against 320, power estimate 0.13 mW above sign-off;
        sign-off electrical and power in runs 019 and 020 (run record 020
        traces the 297.2 ps to one net)
+   * - M1
+     - Sign-off's mutant draw follows each expression's text, so a patch of a
+       few lines keeps release 1.2's draw, and a bench that never checks the
+       clear on the taking of a configuration still passes ``mutants``.
+     - medium
+     - The new logic's faults are ``[[fault]]`` entries of the ECO's sign-off
+       configuration, each of which must fail ``bench``: the set from a
+       dropped start removed, the set from a lost start removed, the clear on
+       the taking removed, the ring copy cleared by the ring reset instead of
+       a core reset, and the old revision value.
+     - ``faults`` of ``sounding_correlator_rev2`` in CI at every landing and
+       in the candidate run 021
+   * - M2
+     - A ring-side copy cleared by the ring reset keeps bit 4 through a core
+       reset, since ``status_value`` clears only on ``core_in_reset``, and a
+       read between its fall and the first status take after the reset
+       returns 0x0000_0012 for 0x0000_0002.
+     - medium
+     - Each new register clears as the register beside it: the core ones from
+       the core's synchronized reset, the ring copy from ``core_in_reset``.
+     - revision 2's ``missed`` run: STATUS read swept across the end of a core
+       reset with the bit set before it, one ring cycle a step (the
+       ``missed_ring_copy_ring_reset`` fault fails it)
+   * - M3
+     - The core cycle in which a configuration is taken comes out of a
+       synchronizer, so a bench from the specification cannot aim a drop at
+       it, and a "same cycle" test passes whatever the RTL gives.
+     - low
+     - The interface gives a window of core cycles after the ring edge at
+       which COMMIT.busy rises, in which either value may result, and fixed
+       outcomes outside it.
+     - revision 2's ``missed`` run: drops at or before that edge read 0, 3
+       core cycles after it or later read 1, and one inside the window must
+       read 0 or 1 and hold
+   * - M4
+     - A tap adds wire and pin load to an existing driver: a 21 to 88 um
+       branch is 3.6 to 14.9 fF, about 18 to 75 ps on an x1 driver at SS,
+       against 5.3 ps of headroom above the 10 ps goal. The trial's spread
+       left out the changed nets' fan-out and was judged by ``slack``, which
+       passes at 0 ps.
+     - high
+     - Only nets whose endpoints keep 10 ps after the added delay are tapped;
+       the plan lists each with its base slack and estimated loss, and the
+       trial is judged by goals and electrical too, with the fan-out counted.
+     - design plan, Revision 2 on spare cells (every core tap has 185 ps or
+       more at SS); run record 021: trial spread with 662 fan-out endpoints
+       (worst after the ECO +18.57 ps at SS, +21.29 ps at FF), frozen, slack,
+       electrical and goals in the candidate run
+   * - M5
+     - CI as first written ran only lock, design and bench on the new level,
+       so a patch whose tests leave the new logic uncovered or unkilled passes
+       CI and is found only in ``make signoff``.
+     - medium
+     - CI runs coverage, mutants and the faults on the new level and
+       ``--early`` on both levels; the locked base's coverage and mutants run
+       in ``make signoff``.
+     - CI on each landing (``.ci/run`` steps ``rev2_bench`` and
+       ``rev2_early``)

@@ -764,6 +764,32 @@ delay as clock tree path arcs. With an ideal clock, OpenSTA subtracts that
 delay from every clock-to-output arc, so the chip should time the views with
 propagated clocks.
 
+Revision 2
+----------
+
+Release 1.3 carries revision 2 of the function: ID reads 0x5C0D_0502 and
+STATUS bit 4 is ``window_missed`` (interface document, Registers). It is
+release 1.2's layout with 34 spare cells wired in on M1 to M4 (design plan,
+Revision 2 on spare cells), so the outline, pins, pin order, power grid and
+abstract are release 1.2's and the chip's floorplan, column and power grid take
+it unchanged. The chip takes revision 2's GDS, netlist, SPEF and SDC from
+``build/rev2/flow/views`` (``make rev2-views`` after ``make rev2-eco``), and
+its committed LEF, Liberty models and pin order from ``views/rev2``. The LEF
+and the pin order equal release 1.2's in ``views`` apart from their first line.
+
+Software tells the revisions apart on the ring by ID bits 7:0: 0x01 for
+revision 1, 0x02 for revision 2. Revision 1 reads 0 in STATUS bit 4, so a
+controller that reads the bit must check the ID first. A column may mix
+revisions, since nothing else at the ports differs.
+
+Against release 1.2's committed views, revision 2's boundary arcs (run 021,
+``scripts/compare_views.py views build/rev2/flow/views``) move by 0.6 ps at
+most, on a ``ring_clk`` input setup at FF; every ``core_clk`` arc moves by
+0.1 ps or less. The new logic sits behind registers of the register ring and
+the window control, away from the ports, so the chip's timing run of release
+1.2 stands for revision 2, and the flat column run of the ECO'd netlist in
+``make signoff`` repeats it.
+
 Rebuilding and checking
 -----------------------
 

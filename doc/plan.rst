@@ -330,6 +330,225 @@ to the changed nets, and routes only those nets with every other wire held.
 It can neither add cells nor swap a threshold voltage, so the base keeps a
 timing margin of 10 ps plus the slack spread that such a reroute causes.
 
+Revision 2 on spare cells
+-------------------------
+
+Revision 2 of the function (ID revision 2 and STATUS bit 4, ``window_missed``,
+in the interface document) is made in metal alone on release 1.2's final
+database. The checked-in RTL, bench and flow stay release 1.2's, so that make
+rebuilds that database exactly. The change of RTL, model, bench and vectors is
+one patch, ``eco/rev2.patch``, which ``make rev2-tree`` applies to a copy in
+``build/rev2/tree``. The flow's own synthesis script turns the patched RTL into
+the netlist that equivalence compares the ECO'd layout against.
+
+Changed logic
+~~~~~~~~~~~~~
+
+Four registers are new, each on a spare ``SDFHx1`` and each cleared
+synchronously as the register beside it is, since the spare flops have no reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - next state
+     - spare flop
+   * - ``u_window_control.dropped_start``
+     - ``core_clk``
+     - a start answered with ``dropped`` (``start_owed && new_dropped``), 0 in core reset
+     - ``spare_2_flop``
+   * - ``u_window_control.window_missed``
+     - ``core_clk``
+     - 0 in core reset or on ``config_take``, else set by ``dropped_start`` or ``window_lost``
+     - ``spare_58_flop``
+   * - ``u_window_control.status_word[10]``
+     - ``core_clk``
+     - ``window_missed`` while the status handshake is idle, as the other bits
+     - ``spare_52_flop``
+   * - ``u_ring_node.status_value[10]``
+     - ``ring_clk``
+     - 0 while ``core_in_reset``, else ``status_word[10]`` on ``status_take``
+     - ``spare_34_flop``
+
+Both sets of ``window_missed`` come from registers one core cycle after the
+start (``window_lost`` is already registered, ``dropped_start`` is added for
+the other case), so no new core path starts at a port or runs through the
+start decision twice. The read path changes three bits of the read snapshot,
+which the ring node loads from the register address in the address cycle of a
+request: bit 0 loses the ID term and bit 1 gains it (revision 1 to 2), and bit
+4 gains ``status_value[10] && !core_in_reset`` for STATUS. The gates are listed
+pin by pin in ``eco/rev2_gates.tsv``.
+
+Spares and nets
+~~~~~~~~~~~~~~~
+
+``scripts/eco_rev2.py`` finds every net that it taps by what the net computes:
+it evaluates the combinational cells in the fan-out of the named registers of
+each function as truth tables and takes the nets whose table matches (for
+example ``config_take``, ``start_seen``, the address-cycle decode and the
+decodes of the ring byte). Where several buffered copies match, it takes the
+one nearest the spare set. It takes sets in the order of
+``eco/rev2_slots.tsv``, each the nearest free set of the right clock whose pins
+it can reach. A spare pin under a held M2 wire of another net cannot be reached
+by the router, so such a net is rerouted as well where it is a plain signal
+net, and a set that needs it counts 8 um farther. Ten sets are used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - set
+     - cells
+     - distance from its taps (um)
+     - nets rerouted to free a pin
+   * - drop (queue full, reset)
+     - ``spare_2``
+     - NAND2, NOR2, AOI22, INV, flop
+     - 16.7
+     - none
+   * - start (dropped start, lost or dropped)
+     - ``spare_40``
+     - NAND2, NOR2, AOI22
+     - 4.9
+     - 2
+   * - status (``status_word[10]``)
+     - ``spare_52``
+     - INV, AOI22, flop
+     - 18.8
+     - 1
+   * - missed (``window_missed``)
+     - ``spare_58``
+     - NOR2, two INV, AOI22, flop
+     - 30.6
+     - 1
+   * - ring (``status_value[10]``)
+     - ``spare_34``
+     - INV, AOI22, NAND2 as INV, NOR2, flop
+     - 7.8
+     - 1
+   * - read (snapshot bits 1 and 4)
+     - ``spare_53``
+     - NOR2, AOI22, two INV, NAND2
+     - 7.1
+     - 1
+   * - id (snapshot bits 0 and 1)
+     - ``spare_54``
+     - NAND2, NOR2, two INV, AOI22
+     - 32.2
+     - none
+   * - hop 1 to 3
+     - ``spare_77``, ``spare_43``, ``spare_5``
+     - BUF each
+     - 8.1, 35.1, 19.9
+     - none
+
+The start decision sits near (85, 220) um and the status word near (37, 45) um,
+so the lost-or-dropped signal runs about 230 um to ``window_missed`` through
+the three spare buffers.
+
+The ECO changes 77 nets: 30 new nets, the QN nets of the four flops, 17 tie
+nets that lose pins, 20 tapped nets and 6 nets rerouted to free a spare pin.
+That count is the limit on ``nets_rerouted`` in the ECO's sign-off.
+
+Tapped nets
+~~~~~~~~~~~
+
+A tap adds its branch and a pin to the driver and slows every path through it.
+The estimate below takes 0.17 fF/um plus 0.6 fF a pin, at 5 ps/fF divided by
+the drive strength, against the worst slack through the driver on release
+1.2's final database (setup at SS, hold at FF, func mode). Every core tap keeps
+more than 160 ps of setup after its loss, and the ring taps more than 9 ns. A
+tap only slows its net, so hold does not fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net (function)
+     - driver
+     - branch (um)
+     - setup SS (ps)
+     - hold FF (ps)
+     - estimated loss (ps)
+   * - ``net4502`` (core reset)
+     - BUFx5
+     - 0.6
+     - 185.6
+     - 184.9
+     - 1
+   * - ``owed_count[1]``, ``[0]``, ``[2]`` QN
+     - SDFHx1
+     - 15.8, 16.5, 12.5
+     - 252.9, 264.5, 269.8
+     - 32.4, 30.7, 29.9
+     - 16, 17, 14
+   * - ``_064439_`` (``start_seen``)
+     - AND2x2
+     - 7.7
+     - 315.3
+     - 105.5
+     - 5
+   * - ``net4500`` (core reset)
+     - BUFx2
+     - 27.5
+     - 364.7
+     - 86.8
+     - 13
+   * - ``_064599_`` (``new_dropped``)
+     - AOI21x1
+     - 7.1
+     - 412.1
+     - 48.0
+     - 9
+   * - ``net4142`` (``config_take``)
+     - BUFx5
+     - 6.2
+     - 548.8
+     - 108.6
+     - 2
+   * - ``u_window_control.status_busy``
+     - NAND2x1
+     - 16.8 (two pins)
+     - 621.1
+     - 63.1
+     - 20
+   * - ``window_lost`` QN
+     - SDFHx1
+     - 3.3
+     - 745.1
+     - 28.5
+     - 6
+   * - ten ring nets (address and byte decodes, ``status_take``,
+       ``core_in_reset``, the three snapshot D nets)
+     - x1 to x3
+     - 3.8 to 34.3
+     - 9,030 or more
+     - 38.5 or more
+     - 31 at most
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The new core paths run from registers through two to four spare gates into a
+spare flop. The longest is the lost-or-dropped hop from ``spare_40`` to
+``spare_58``, about 230 um through three buffers, in a 941 ps period. The
+status bit crosses to the ring as the rest of the status word does, under the
+four-phase handshake (a qualified crossing bounded to one core period). The
+ring paths have the 10 ns ring period. Slack of every endpoint, the fan-out of
+the changed nets included, is compared before and after the ECO by ``make
+rev2-spread``, and the run records give the figures.
+
+Masks
+~~~~~
+
+The changed nets are routed on M2 to M4 with every other wire held as a
+special wire (``flow/metal_eco.tcl`` with ``ECO_MAX_ROUTING_LAYER = M4``). Pin
+access adds V1 vias, whose enclosures are on M1. The changed masks are
+therefore M1, V1, M2, V2, M3, V3 and M4; V4 and M5 to M9 with their vias are
+held by the ECO's sign-off (``[frozen]`` layers). A net that was routed above
+M4 before the ECO cannot be rerouted without changing a held mask, so the
+script refuses it as a tap or as a net to free a pin.
+
 Sizing
 ------
 
@@ -474,6 +693,30 @@ The ``chain`` run writes new seeds and codes to the ring after a commit and
 checks that the next window is still summed with the committed set. It then
 commits the new set in the middle of an open window. That window must finish
 with the old set, and the window after it must use the new one.
+
+The missed window bit
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``missed`` run of revision 2's bench (in ``eco/rev2.patch``) checks its ID and every way that STATUS bit 4
+(``window_missed``) can change. Dropped starts set it, both in an open window
+and with the own packet of a closed window still held. A commit clears it, and
+a start lost with four packets owed sets it again. It must survive a ring
+reset, read in the first ring cycle after the release. Around the taking of a
+configuration the run computes E from its own ring timing (the COMMIT write's
+seventh byte is sampled at ring edge 7 of the packet, so E is edge 8) and
+places a dropped start on the last core edge at or before E, on the first edge
+3 core cycles after E or later, and on the first edge after E. The last one may
+leave either value, which must then hold on two reads.
+
+Around a core reset the run moves one STATUS read across the release in steps
+of a ring cycle. Every read must give 0x0000_0001 or 0x0000_0002, and the
+sweep must see both. A ring copy of the status word that is not cleared by the
+core reset shows in the read that samples the register one ring cycle after
+``core_in_reset`` falls, before the first status handshake has brought a fresh
+word. The same copy cleared by a ring reset cannot be seen at the ports,
+because the core's request is already waiting when the ring leaves reset and
+the copy is refreshed before the first read can sample it.
+
 
 Known gaps
 ~~~~~~~~~~

@@ -59,3 +59,29 @@ $(REV2_ECO)/taps_%.tsv: $(REV2_ECO)/eco_edit.odb flow/eco_rev2_taps.tcl | $(KIT_
 	  || { tail -n 3 $(REV2_ECO)/logs/taps_$*.log; exit 1; }
 
 endif
+
+# Slack of every endpoint before and after the ECO, setup at SS and hold at FF in func mode, from
+# each database's own SPEF, and the spread by class: make rev2-spread
+ifneq ($(abspath $(B)),$(abspath $(REV2_FLOW)))
+.PHONY: rev2-spread
+rev2-spread: $(REV2_ECO)/spread.txt
+$(REV2_ECO)/slack_before_%.tsv: $(REV2_START) flow/metal_eco_slack.tcl | $(KIT_LIBS)
+	@mkdir -p $(REV2_ECO)/logs
+	FLOW_CORNERS=$* SLACK_ODB=$(REV2_START) SLACK_SPEF=$(basename $(REV2_START)).spef SLACK_EXTRACT=0 SLACK_OUT=$@ \
+	  $(OPENROAD) -log $(REV2_ECO)/logs/slack_before_$*.log flow/metal_eco_slack.tcl > /dev/null
+$(REV2_ECO)/slack_after_%.tsv: $(REV2_FLOW)/9_final.odb flow/metal_eco_slack.tcl | $(KIT_LIBS)
+	FLOW_CORNERS=$* SLACK_ODB=$(REV2_FLOW)/9_final.odb SLACK_SPEF=$(REV2_FLOW)/9_final.spef SLACK_EXTRACT=0 SLACK_OUT=$@ \
+	  $(OPENROAD) -log $(REV2_ECO)/logs/slack_after_$*.log flow/metal_eco_slack.tcl > /dev/null
+$(REV2_ECO)/spread.txt: $(foreach side,before after,$(foreach corner,ss ff,$(REV2_ECO)/slack_$(side)_$(corner).tsv)) \
+    $(REV2_ECO)/eco_edit.odb scripts/eco_rev2_spread.py
+	python3 scripts/eco_rev2_spread.py $(REV2_ECO)
+endif
+
+# layout picture of the ECO'd design: spare sets used in red, the changed nets' wires in blue
+ifneq ($(abspath $(B)),$(abspath $(REV2_FLOW)))
+.PHONY: rev2-picture
+rev2-picture: $(REV2_FLOW)/9_final.odb
+	@mkdir -p $(REV2_FLOW)/reports
+	$(ODB_PYTHON) scripts/render_units.py $< $(REV2_FLOW)/reports/eco.png --spares \
+	  --used $(REV2_ECO)/used_spares.txt --changed $(REV2_ECO)/changed_nets.txt
+endif

@@ -13,3 +13,17 @@ sounding_correlator,setup_slack_ns,0.015266
 sounding_correlator,synth_cells,68827
 sounding_correlator,timed_endpoints,33515
 sounding_correlator,wire_length_um,486219
+sounding_correlator_rev2,bench_throughput_msps,625
+sounding_correlator_rev2,cell_area_um2,9846.37
+sounding_correlator_rev2,core_area_um2,43099.9
+sounding_correlator_rev2,die_area_um2,44029.7
+sounding_correlator_rev2,excepted_endpoints,1130
+sounding_correlator_rev2,exceptions,11
+sounding_correlator_rev2,hold_slack_ns,0.018579
+sounding_correlator_rev2,max_delays_ns,0.941
+sounding_correlator_rev2,period_ns,0.941
+sounding_correlator_rev2,power_mw,40.5147
+sounding_correlator_rev2,setup_slack_ns,0.015202
+sounding_correlator_rev2,synth_cells,68831
+sounding_correlator_rev2,timed_endpoints,33523
+sounding_correlator_rev2,wire_length_um,487229

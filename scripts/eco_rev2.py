@@ -3,8 +3,9 @@
 openroad -python scripts/eco_rev2.py FINAL.odb GATES.tsv SLOTS.tsv LIBERTY_GLOB OUT_FOLDER
 
 Writes OUT_FOLDER/eco_edit.odb (the spares connected, the wires of every changed net taken off),
-changed_nets.txt, used_spares.txt, taps.tsv (each existing net that gains a load) and spares.tsv
-(each slot's set and its distance from the slot's place).
+changed_nets.txt, used_spares.txt, taps.tsv (each existing net that gains a load), spares.tsv
+(each slot's set and its distance from the slot's place) and cone_endpoints.txt (the endpoints
+in the fan-out of the changed nets).
 """
 import argparse
 import csv
@@ -481,6 +482,33 @@ for name in sorted(changed):
         fail(f"{name} is routed above {args.top_layer}, so its reroute would change a held mask")
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
+
+# Endpoints in the fan-out of every existing net that the ECO loads or reroutes, through
+# combinational cells, for the slack spread
+def fan_out_endpoints(names):
+    endpoints = set()
+    seen = set()
+    frontier = [block.findNet(name) for name in names]
+    while frontier:
+        net = frontier.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "OUTPUT":
+                endpoints.add(bterm.getName())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if eco_logic.is_sequential(inst.getMaster()):
+                endpoints.add(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+            else:
+                frontier += [output.getNet() for output in eco_logic.output_iterms(inst)]
+    return endpoints
+
+
+(out / "cone_endpoints.txt").write_text("".join(f"{pin}\n" for pin in sorted(fan_out_endpoints(changed))))
 
 design.writeDb(str(out / "eco_edit.odb"))
 (out / "changed_nets.txt").write_text("".join(f"{name}\n" for name in sorted(changed)))

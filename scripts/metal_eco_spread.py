@@ -15,6 +15,8 @@ import re
 import statistics
 import sys
 
+from slack_table import read_slack_table
+
 folder = pathlib.Path(sys.argv[1])
 
 
@@ -23,28 +25,7 @@ def fail(message):
 
 
 def read(name):
-    path = folder / name
-    if not path.exists():
-        fail(f"{path} is missing")
-    lines = path.read_text().splitlines()
-    if not lines or lines[0] != "pin\tslack_ps":
-        fail(f"{path} has no header")
-    table = {}
-    for number, line in enumerate(lines[1:], 2):
-        fields = line.split("\t")
-        if len(fields) != 2:
-            fail(f"{path} line {number} cannot be read: {line}")
-        pin, slack = fields[0].replace("\\", ""), fields[1]
-        if slack == "untimed":
-            table[pin] = None
-            continue
-        try:
-            table[pin] = float(slack)
-        except ValueError:
-            fail(f"{path} line {number} cannot be read: {line}")
-    if not any(value is not None for value in table.values()):
-        fail(f"{path} has no timed endpoint")
-    return table
+    return read_slack_table(folder / name, fail)
 
 
 cone_list = folder / "cone_endpoints.txt"

@@ -233,9 +233,24 @@ def extract(arguments):
     if unplaced:
         print(f"{unplaced} unplaced cells are not drawn")
 
+    # an ECO's used spares and the wires of its changed nets
+    used_sets = set()
+    if arguments.used:
+        used_sets = {re.fullmatch(r"spare_(\d+)_\w+", name).group(1) for name in open(arguments.used).read().split()}
+    changed = []
+    if arguments.changed:
+        from metal_eco_shapes import layer_boxes
+        for name in open(arguments.changed).read().split():
+            net = block.findNet(name)
+            if net is None or net.getWire() is None:
+                sys.exit(f"FAIL: changed net {name} has no wire")
+            changed += [[round(value / scale, 4) for value in shape[1:]] for shape in layer_boxes(net.getWire())
+                        if shape[0].startswith("M")]
+
     layout = {"design": block.getName(), "source": os.path.basename(arguments.source), "die": die, "notch": notch[0],
               "macros": macros, "cells": cells, "bands": pin_bands(pins), "counts": counts,
-              "spares": [spares[number] for number in sorted(spares, key=int)]}
+              "spares": [spares[number] for number in sorted(spares, key=int)],
+              "used": [number in used_sets for number in sorted(spares, key=int)], "changed": changed}
     shapes = os.path.splitext(arguments.picture)[0] + ".json"
     os.makedirs(os.path.dirname(os.path.abspath(shapes)), exist_ok=True)
     with open(shapes, "w") as channel:
@@ -401,10 +416,18 @@ def draw(arguments):
 
     # spare sets: the cells in black over a white halo
     spare_ink = (0x00, 0x00, 0x00)
-    for boxes in spare_sets:
+    used_ink = (0xd0, 0x10, 0x10)
+    used = layout.get("used") or [False] * len(spare_sets)
+    for boxes, taken in zip(spare_sets, used):
         cells = db.Region([box(coordinates) for coordinates in boxes])
         canvas.paint(cells.sized(round(1.2 * scale * step)), (0xff, 0xff, 0xff))
-        canvas.paint(cells.sized(round(0.4 * scale * step)), spare_ink)
+        canvas.paint(cells.sized(round(0.4 * scale * step)), used_ink if taken else spare_ink)
+
+    # wires of the changed nets
+    changed_ink = (0x10, 0x40, 0xe0)
+    if layout.get("changed"):
+        wires = db.Region([box(coordinates) for coordinates in layout["changed"]])
+        canvas.paint(wires.sized(round(0.35 * scale * step)), changed_ink)
 
     # outline of the L
     die = db.Region(box(layout["die"])) - notch
@@ -486,7 +509,13 @@ def draw(arguments):
     entry(y, (0x40, 0x40, 0x40), f"SRAM macro ({len(layout['macros'])})", swatch="outline")
     y += 16
     if spare_sets:
-        entry(y, spare_ink, "spare set", len(spare_sets))
+        entry(y, spare_ink, "spare set", len(spare_sets) - sum(used))
+        y += 16
+    if any(used):
+        entry(y, used_ink, "spare set used by the ECO", sum(used))
+        y += 16
+    if layout.get("changed"):
+        entry(y, changed_ink, "wires of the changed nets")
         y += 16
     entry(y, None, "notch", swatch="hatch")
     y += 16
@@ -514,6 +543,8 @@ parser.add_argument("--draw", action="store_true")
 parser.add_argument("--pins", default=os.path.join(HERE, "..", "floorplan", "pin_order.tsv"))
 parser.add_argument("--spares", action="store_true", help="draw the spare sets over faded units")
 parser.add_argument("--planted-fault", action="store_true", help="move one pin of the pin order by a track")
+parser.add_argument("--used", help="an ECO's list of used spare cells, drawn in red")
+parser.add_argument("--changed", help="an ECO's list of changed nets, whose wires are drawn in blue")
 arguments = parser.parse_args()
 if arguments.draw:
     draw(arguments)

@@ -329,7 +329,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, and the `signoff`
 command, which is the project's sign-off. Only its verdict SIGNOFF PASS signs
 the design off.
 
-    bash .ci/run                 # the test command: lock, model, bench, coverage and mutants, flow to global placement
+    bash .ci/run                 # the test command: lock, model, bench, flow to global placement, early sign-off; revision 2's bench, coverage, mutants, faults and early sign-off
     make gds                     # synthesis to the final database and GDS (build/flow), about 49 minutes on 8 threads (run 020)
     make views                   # GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order
     make check-column-layout     # four copies of the final GDS stamped in a column
@@ -342,6 +342,14 @@ the design off.
     make wire-correlation        # the flow's wire estimates against the extraction, by layer and net class
     make eco-trial               # trial metal-only ECO on a copy of the final database (flow/eco_trial.mk)
     make spare-picture           # spare sets over the units (build/flow/reports/spares.png)
+    make rev2-tree               # release 1.2's sources with eco/rev2.patch applied, in build/rev2/tree
+    make rev2-synth              # the patched RTL through the flow's synthesis (build/rev2/flow/1_synth.v)
+    make rev2-eco                # revision 2 as a metal-only ECO on build/flow/9_final.odb: database, SPEF, netlist and GDS in build/rev2/flow
+    make rev2-views              # revision 2's views (build/rev2/flow/views)
+    make rev2-signoff            # revision 2's sign-off (signoff/sounding_correlator_rev2.toml) and its project checks
+    make rev2-spread             # slack of every endpoint before and after the ECO, by class
+    make rev2-taps               # base slack at SS and FF through every net that the ECO taps
+    make rev2-picture            # the ECO'd layout with its spares and changed nets (build/rev2/flow/reports/eco.png)
     python3 -m pytest tests/test_model.py
     tests/column/run.sh          # four copies in a column
 

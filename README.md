@@ -63,6 +63,54 @@ record holds the worst paths, the correlation tables and the pictures.
 | timing broadcast, north pin to south pin, 3 cycles | 3 flops on every bit, and 3 cycles in every copy | 020, broadcast check, column test | yes |
 | scan: eight chains, shift through every chain | shift passes on 9_final | 020, `tests/scan/run.sh 9_final` | yes |
 
+## Release 1.3
+
+Release 1.3 carries revision 2 of the function, made as a metal-only ECO on
+release 1.2's final database: ID reads 0x5C0D_0502 and STATUS bit 4 is
+`window_missed`, set by a dropped or lost window start and cleared by the
+taking of a configuration or a core reset (the interface's Registers section).
+Ports, pins, packets, the results chain, the timing broadcast and the
+throughput are release 1.2's. The checked-in RTL, bench, vectors, flow and
+`signoff/sounding_correlator.toml` stay release 1.2's, so `make` rebuilds its
+database exactly; the change of RTL, model, bench and vectors is
+`eco/rev2.patch`, which `make rev2-tree` applies to a copy in `build/rev2/tree`.
+`scripts/eco_rev2.py` finds the nets that it taps by their function and the
+spares by place and pin access, wires 34 spare cells of 10 sets into the
+database (`eco/rev2_gates.tsv`, `eco/rev2_slots.tsv`), and routes the 77 changed
+nets on M2 to M4 with every other wire held; the flow's final stage then writes
+the ECO'd database, netlist, SPEF and SDC in `build/rev2/flow`. The design plan
+gives the logic, the spares, the tapped nets with their slack, and the masks
+(section Revision 2 on spare cells). Its sign-off is
+`signoff/sounding_correlator_rev2.toml` (level `sounding_correlator_rev2`),
+with the same locked limits, a `[frozen]` table from release 1.2's final
+database (cells, ports, pins, pin order, outline, clock tree, and the masks V4
+and M5 to M9), goals of no cell added, removed, moved or resized and at most 77
+nets rerouted, and five planted RTL faults that the bench must catch.
+
+Candidate run 021 (`runs/021-rev2-candidate.rst`), `make rev2-signoff
+NUM_THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of b73c2f8 whose base
+build was release run 020's (the content keys left every base stage as it
+was): sign-off 30 checks passed, `rebuilt` failed as a candidate's does (no
+committed views of revision 2 yet); its views and `runs/signoff.csv` were then
+committed (beb3137). The release run is recorded below when it has landed.
+
+| figure | release 1.2 (run 020) | revision 2 (run 021) |
+|---|---|---|
+| setup at SS, func / shift | +15.27 / +711.2 ps | +15.20 / +711.2 ps |
+| hold at FF / at SS | +18.62 / +45.0 ps | +18.58 / +44.8 ps |
+| power at TT, whole workload run | 40.513 mW | 40.515 mW |
+| cell area | 9,846.4 um2 | 9,846.4 um2 |
+| IR drop, worst rail | 1.34% (9.40 mV) | 1.34% (9.40 mV) |
+| cells added, removed, moved, resized | | 0, 0, 0, 0 |
+| nets rerouted | | 77 (30 new) |
+| masks changed | | M1 (V1 enclosures), V1, M2, V2, M3, V3, M4 |
+| spares used | | 34 cells of 10 sets (4 flops, 30 gates) |
+| ECO router | | 270 s detailed route, 0 markers |
+
+How to rebuild it: `make rev2-tree rev2-synth rev2-eco rev2-views` after
+`make gds`, or `make signoff`, which signs off release 1.2 and then revision 2
+(`make rev2-signoff` for revision 2 alone on a built base).
+
 ## Release 1.2
 
 Release 1.2 is the tree of commit bde6c01: a base ready for a metal-only

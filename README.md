@@ -111,6 +111,30 @@ How to rebuild it: `make rev2-tree rev2-synth rev2-eco rev2-views` after
 `make gds`, or `make signoff`, which signs off release 1.2 and then revision 2
 (`make rev2-signoff` for revision 2 alone on a built base).
 
+Delivered: revision 2's LEF abstract, Liberty models at SS, TT and FF and pin
+order under `views/rev2`, each opening with a line naming run 021 and held by
+sign-off to the ones just built (`[[rebuilt]]` of the revision 2
+configuration). The LEF and the pin order equal release 1.2's beyond that
+line, and the Liberty arcs move by 0.6 ps at most (integration notes,
+Revision 2).
+
+Open items of release 1.3, each with its reason:
+
+- The spares left after the ECO reach less far: a free AOI22 is up to 35.3 um
+  from a placed cell (1,209 cells beyond 25 um), a NOR2 32.8 um, a buffer
+  27.2 um, an inverter 26.9 um (run record 021). `make check-spares` reports
+  this reach on the ECO'd database but holds the 25 um only over all spares.
+- The bench catches the fault of a ring copy cleared by the ring reset only on
+  its core-reset side; a ring reset alone cannot show it at the ports.
+- Inside the window around the taking of a configuration, which of set and
+  clear wins is not pinned by the specification (the RTL gives the clear), and
+  the ``missed`` run's full STATUS words take it that a lost start updates the
+  last window number seen, which the specification does not state.
+- Revision 2's bench lives in `build/rev2/tree`, outside the lock, and make
+  points its two vector-file paths at that tree's copy of the vectors.
+- The project's `lef_pins` check reads the abstract just built; the committed
+  `views/rev2` LEF is held by sign-off's `rebuilt` alone.
+
 ## Release 1.2
 
 Release 1.2 is the tree of commit bde6c01: a base ready for a metal-only
@@ -347,7 +371,11 @@ Done:
   met every goal and its views were committed, and release run 020 signed
   them off.
 
-Open: the items under "Release 1.2" above.
+- Release 1.3, revision 2 as a metal-only ECO on release 1.2: the interface,
+  the plan, `eco/rev2.patch`, the ECO script and its own sign-off; candidate
+  run 021 passed every check but `rebuilt`, and its views were committed.
+
+Open: the items under "Release 1.3" and "Release 1.2" above.
 
 The RTL is **frozen** (see "RTL freeze" below). After the freeze an RTL
 change needs a reason from a report, a review or a failing test.

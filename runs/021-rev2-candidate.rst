@@ -2,7 +2,7 @@ Run 021: release 1.3 candidate, revision 2 as a metal-only ECO on release 1.2
 =============================================================================
 
 ``make rev2-signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` on a fresh clone of commit b73c2f8
-placed beside the project's folder (the lock applied), from 06:20 to about 07:15. Its base build
+placed beside the project's folder (the lock applied), from 06:20 to 07:17 (57 minutes). Its base build
 folder was a copy of release run 020's, so ``build/flow/9_final.odb`` was release 1.2's final
 database as make rebuilds it: the content keys of every base stage matched, and no base stage ran.
 The run applied ``eco/rev2.patch`` in ``build/rev2/tree``, synthesized the patched RTL with the
@@ -27,8 +27,12 @@ Verdict, as the command printed it::
   SIGNOFF FAIL sounding_correlator_rev2 (not signed off): 30 passed; failed: rebuilt; not applicable: antenna, levels, record
 
 ``rebuilt`` fails as a candidate's does: revision 2 had no committed views yet. The project checks
-on ``build/rev2/flow`` passed but ``committed_views``, for the same reason, and
-``scripts/check_views.py`` later held the committed models (``views/rev2``, from this run) to this
+on ``build/rev2/flow`` printed ``project checks: 19 passed, 0 open, 1 failed committed_views``, the
+one failure for the same reason; scan shift through all eight chains, the reset X-check on the
+patched RTL, the spare check with the ECO's list, the column layout check and the flat column run
+of four copies (every session passing, 94 of 94 pairs at each abutment, setup +15.2 ps at SS and
+hold +18.6 ps at FF inside each copy) are among the 19. Then
+``scripts/check_views.py`` held the committed models (``views/rev2``, from this run) to this
 run's arcs: VIEWS PASS at SS, TT and FF. The run's views and ``runs/signoff.csv`` were committed in
 beb3137. Release 1.2's level was not run here; its release run 020 stands for that tree, and the
 release run of release 1.3 signs off both levels from a clean build.

@@ -340,4 +340,5 @@ covering test does not exist yet, the row says so.
        ``--early`` on both levels; the locked base's coverage and mutants run
        in ``make signoff``.
      - CI on each landing (``.ci/run`` steps ``rev2_bench`` and
-       ``rev2_early``)
+       ``rev2_early``; on 9e2ee02 17 steps passed in 19 minutes, bench 16 of
+       16, coverage, mutants 29 of 30 and faults 5 of 5 on the new level)

@@ -405,7 +405,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, and the `signoff`
 command, which is the project's sign-off. Only its verdict SIGNOFF PASS signs
 the design off.
 
-    bash .ci/run                 # the test command: lock, model, bench, flow to global placement, early sign-off; revision 2's bench, coverage, mutants, faults and early sign-off
+    bash .ci/run                 # the test command: lock, model, bench, flow to global placement, early sign-off; revision 2's bench, coverage, mutants, faults and early sign-off (19 min at 4 threads beside a release run)
     make gds                     # synthesis to the final database and GDS (build/flow), about 49 minutes on 8 threads (run 020)
     make views                   # GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order
     make check-column-layout     # four copies of the final GDS stamped in a column

@@ -294,7 +294,7 @@ covering test does not exist yet, the row says so.
        the taking removed, the ring copy cleared by the ring reset instead of
        a core reset, and the old revision value.
      - ``faults`` of ``sounding_correlator_rev2`` in CI at every landing and
-       in the candidate run 021
+       in runs 021 and 022 (5 of 5)
    * - M2
      - A ring-side copy cleared by the ring reset keeps bit 4 through a core
        reset, since ``status_value`` clears only on ``core_in_reset``, and a
@@ -330,7 +330,7 @@ covering test does not exist yet, the row says so.
      - design plan, Revision 2 on spare cells (every core tap has 185 ps or
        more at SS); run record 021: trial spread with 662 fan-out endpoints
        (worst after the ECO +18.57 ps at SS, +21.29 ps at FF), frozen, slack,
-       electrical and goals in the candidate run
+       electrical and goals in candidate run 021 and release run 022
    * - M5
      - CI as first written ran only lock, design and bench on the new level,
        so a patch whose tests leave the new logic uncovered or unkilled passes

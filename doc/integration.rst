@@ -782,7 +782,8 @@ revision 1, 0x02 for revision 2. Revision 1 reads 0 in STATUS bit 4, so a
 controller that reads the bit must check the ID first. A column may mix
 revisions, since nothing else at the ports differs.
 
-Against release 1.2's committed views, revision 2's boundary arcs (run 021,
+Release run 022 signed revision 2 off and rebuilt its views the same. Against
+release 1.2's committed views, revision 2's boundary arcs (run 021,
 ``scripts/compare_views.py views build/rev2/flow/views``) move by 0.6 ps at
 most, on a ``ring_clk`` input setup at FF; every ``core_clk`` arc moves by
 0.1 ps or less. The new logic sits behind registers of the register ring and

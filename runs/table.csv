@@ -21,3 +21,4 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,commit or tr
 019-eco-ready-base,signoff,15.3,0.0,+18.6 (FF),0,0,21331,192b004 (views of the next commit from it); make signoff --record from a clean clone beside the project folder in 96 min; 79 spare sets (711 cells 73.7 um2); placement estimate matched to extraction; clock leaves sized and balanced on a global-routing estimate; ECO stage skew swaps (16) and 15 ps margins; skew 44.5 ps at SS; 40.51 mW and 9846.4 um2 of cells; SIGNOFF FAIL on rebuilt only (release 1.1 views); 19 project checks pass but committed_views
 020-release,signoff,15.3,0.0,+18.6 (FF),0,0,21331,bde6c01; release run of release 1.2 (--release) from a clean clone beside the project folder in 89 min; rebuilt 5 of 5; record 16 of 16; SIGNOFF PASS 30 checks; 20 project checks; databases identical to run 019
 021-rev2-candidate,signoff,15.2,0.0,+18.6 (FF),0,0,21331,b73c2f8 (views of beb3137 from it); make rev2-signoff --record from a clean clone beside the project folder whose base build was run 020's; revision 2 as a metal-only ECO: 34 spare cells of 10 sets; 77 nets rerouted on M2 to M4 in 270 s with 0 markers; cells added/removed/moved/resized 0; frozen 16 of 16; goals 11 of 11; faults 5 of 5; SIGNOFF FAIL on rebuilt only (no revision 2 views yet); project checks pass but committed_views
+022-release,signoff,15.2,0.0,+18.6 (FF),0,0,21331,bf49429; release run of release 1.3 (--release) from a clean clone beside the project folder in 150 min; both levels SIGNOFF PASS (sounding_correlator 30 checks, sounding_correlator_rev2 32 checks with frozen 16 of 16, goals 11 of 11, faults 5 of 5); rebuilt 5 of 5 and record 16 of 16 on each; 20 project checks on each; databases identical to runs 020 and 021

@@ -13,7 +13,8 @@ edges.
 ![floorplan by unit](runs/019-units.png)
 
 The picture shows the final layout of release 1.2 (runs 019 and 020, the same
-databases) with each cell coloured by its unit (`scripts/render_units.py`,
+databases; revision 2's layout with its spares and changed nets is
+`runs/021-eco.png`) with each cell coloured by its unit (`scripts/render_units.py`,
 `make unit-picture`). Subcarriers enter
 on the west edge into ingest, the reference generator and the 16 correlator
 lanes in the south-west. The channel accumulator's three RAMs stand in the
@@ -28,40 +29,44 @@ lists every decisive run).
 
 ## Targets
 
-Figures from the release run of release 1.2, run 020 (`runs/020-release.rst`):
+Figures from the release run of release 1.3, run 022 (`runs/022-release.rst`):
 `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` on a clean clone of commit
-bde6c01 with an empty build folder. Verdict SIGNOFF PASS with nothing open
-(`rebuilt` 5 of 5), and all 20 project checks pass. Its databases are byte for
-byte those of the candidate run 019 (`runs/019-eco-ready-base.rst`), whose
-record holds the worst paths, the correlation tables and the pictures.
+bf49429 with an empty build folder. Release 1.2 (level `sounding_correlator`)
+and revision 2 (level `sounding_correlator_rev2`) both gave SIGNOFF PASS with
+nothing open (`rebuilt` 5 of 5 on each), and the project checks pass on both.
+The table gives revision 2's figures; release 1.2's are the same but where the
+Release 1.3 section says otherwise. Revision 2's databases are byte for byte
+those of candidate run 021 (`runs/021-rev2-candidate.rst`), whose record holds
+the worst paths, the slack spread of the ECO and the pictures, and release
+1.2's are run 020's.
 
 | target (the specification's, or the project's where marked) | measured | run | met |
 |---|---|---|---|
-| core clock 1.0625 GHz, setup at SS and FF, func and shift, at least 10 ps | +15.3 ps at SS (func), +711.2 ps in shift | 020, sign-off slack and goals | yes |
-| hold at SS and FF, func and shift, at least 10 ps at FF | +18.6 ps at FF (func and shift), +45.0 ps at SS | 020, sign-off slack and goals | yes |
-| power at most 41.5 mW at TT, whole workload run | 40.51 mW (19.61 mW of it the SRAM estimates) | 020, sign-off power and goals | yes |
-| cell area at most 9,900 um2 | 9,846.4 um2 (73.7 um2 of it spare cells) | 020, sign-off placement and goals | yes |
-| clock insertion at most 350 ps at every corner | 317.5 ps at SS, 247.5 at TT, 210.5 at FF | 020, `make clock-report STAGE=9_final` | yes |
-| clock skew at the registers at most 45 ps at SS (project) | 44.5 ps at SS, 37.1 at TT, 33.1 at FF | 020, `make clock-branches STAGE=9_final` | yes |
-| clock slew at most 60 ps (TT) | 52.3 ps | 020, sign-off clocks | yes |
-| port skew within the budget (47.05 ps) | 16.2 ps at SS | 020, sign-off clocks | yes |
-| slew at most 320 ps | 297.2 ps at SS | 020, sign-off electrical | yes |
-| about 77,000 placed cells and eight SRAM macros at MAC_UNITS = 5 (the plan's Sizing section) | 76,414 placed cells (taps and fill aside, 711 spare cells among them), 68,827 synthesized; eight macros | 020, sign-off size | yes |
-| throughput 16 x U / 136 subcarriers a cycle, 625 M/s at MAC_UNITS = 5 | 625 M/s | 020, sign-off goals (bench capacity run) | yes |
-| outline frozen at 163.728 x 268.920 um (44,030 um2), 53% starting utilization | 44,030 um2; 52.7% at the floorplan | 020, sign-off goals, `make check-floorplan`, `make check-utilization` | yes |
-| routing clean, DRC, LVS | router markers 0, DRC 0, LVS clean | 020, sign-off routing, drc, lvs | yes |
-| static IR drop at most 2% per rail, fed at the M8 strap crossings | 1.34% (9.40 mV) at 40.5 mW | 020, sign-off ir | yes |
-| SLVT at most 28% of cells | 1.05% | 020, vt_share check | yes |
-| bench, coverage 90% of lines and branches | every bench run passes; 100% lines, 99.4% branches | 020, sign-off bench, coverage | yes |
-| mutants, 26 of 30 and 14 of 20 in control logic | 29 of 30 and 20 of 20; survivor 26 listed below | 020, sign-off mutants | yes |
-| equivalence, RTL against layout, gate-level bench | pass, with the spare cells in the layout | 020, sign-off equiv, rtl, gatesim | yes |
-| clock-domain crossings | 7 of 7 | 020, sign-off crossings | yes |
-| Liberty views within 5 ps or 2% of block STA, built and committed | pass at SS, TT and FF (the committed ones, from run 019, equal the ones run 020 built and are held to its arcs by `scripts/check_views.py`) | 020, `make check-views` | yes |
-| four copies stamp in a column | 282 of 282 twin pins meet in drawn metal; notches empty; stripes aligned; no new DRC class at the abutments | 020, `make check-column-layout` | yes |
-| four copies timed flat (project) | every session passes at SS and FF, func and shift; 94 of 94 pairs at each abutment | 020, `make column-timing` | yes |
-| spare cells within 25 um of every placed cell, kept whole, tied, clocked and chained (project) | 79 sets; 21.7 um at worst | 020, `make check-spares` | yes |
-| timing broadcast, north pin to south pin, 3 cycles | 3 flops on every bit, and 3 cycles in every copy | 020, broadcast check, column test | yes |
-| scan: eight chains, shift through every chain | shift passes on 9_final | 020, `tests/scan/run.sh 9_final` | yes |
+| core clock 1.0625 GHz, setup at SS and FF, func and shift, at least 10 ps | +15.2 ps at SS (func), +711.2 ps in shift | 022, sign-off slack and goals | yes |
+| hold at SS and FF, func and shift, at least 10 ps at FF | +18.6 ps at FF (func and shift), +44.8 ps at SS | 022, sign-off slack and goals | yes |
+| power at most 41.5 mW at TT, whole workload run | 40.51 mW (19.61 mW of it the SRAM estimates) | 022, sign-off power and goals | yes |
+| cell area at most 9,900 um2 | 9,846.4 um2 (73.7 um2 of it spare cells) | 022, sign-off placement and goals | yes |
+| clock insertion at most 350 ps at every corner | 317.5 ps at SS, 247.5 at TT, 210.5 at FF | 022, `make clock-report STAGE=9_final` | yes |
+| clock skew at the registers at most 45 ps at SS (project) | 44.4 ps at SS, 37.0 at TT, 33.1 at FF | 022, `make clock-branches STAGE=9_final` | yes |
+| clock slew at most 60 ps (TT) | 52.3 ps | 022, sign-off clocks | yes |
+| port skew within the budget (47.05 ps) | 16.2 ps at SS | 022, sign-off clocks | yes |
+| slew at most 320 ps | 297.2 ps at SS | 022, sign-off electrical | yes |
+| about 77,000 placed cells and eight SRAM macros at MAC_UNITS = 5 (the plan's Sizing section) | 76,414 placed cells (taps and fill aside, 711 spare cells among them), 68,827 synthesized; eight macros | 022, sign-off size | yes |
+| throughput 16 x U / 136 subcarriers a cycle, 625 M/s at MAC_UNITS = 5 | 625 M/s | 022, sign-off goals (bench capacity run) | yes |
+| outline frozen at 163.728 x 268.920 um (44,030 um2), 53% starting utilization | 44,030 um2; 52.7% at the floorplan | 022, sign-off goals, `make check-floorplan`, `make check-utilization` | yes |
+| routing clean, DRC, LVS | router markers 0, DRC 0, LVS clean | 022, sign-off routing, drc, lvs | yes |
+| static IR drop at most 2% per rail, fed at the M8 strap crossings | 1.34% (9.40 mV) at 40.5 mW | 022, sign-off ir | yes |
+| SLVT at most 28% of cells | 1.05% | 022, vt_share check | yes |
+| bench, coverage 90% of lines and branches | every bench run passes (12 runs with `missed`); 100% lines, 99.4% branches | 022, sign-off bench, coverage | yes |
+| mutants, 26 of 30 and 14 of 20 in control logic | 29 of 30 and 20 of 20; survivor 26 listed below | 022, sign-off mutants | yes |
+| equivalence, RTL against layout, gate-level bench | pass, with the spare cells in the layout and revision 2's logic on them | 022, sign-off equiv, rtl, gatesim | yes |
+| clock-domain crossings | 8 of 8 (7 of 7 in release 1.2; the status flop's crossing is new) | 022, sign-off crossings | yes |
+| Liberty views within 5 ps or 2% of block STA, built and committed | pass at SS, TT and FF (the committed `views/rev2`, from run 021, equal the ones run 022 built and are held to its arcs by `scripts/check_views.py`; release 1.2's `views` likewise) | 022, `make check-views` | yes |
+| four copies stamp in a column | 282 of 282 twin pins meet in drawn metal; notches empty; stripes aligned; no new DRC class at the abutments | 022, `make check-column-layout` | yes |
+| four copies timed flat (project) | every session passes at SS and FF, func and shift; 94 of 94 pairs at each abutment | 022, `make column-timing` | yes |
+| spare cells within 25 um of every placed cell, kept whole, tied, clocked and chained (project) | 79 sets, 34 cells of 10 sets used by the ECO; 21.7 um at worst over all spares, 35.3 um (AOI22) over the free ones | 022, `make check-spares` | yes |
+| timing broadcast, north pin to south pin, 3 cycles | 3 flops on every bit, and 3 cycles in every copy | 022, broadcast check, column test | yes |
+| scan: eight chains, shift through every chain | shift passes on 9_final | 022, `tests/scan/run.sh 9_final` | yes |
 
 ## Release 1.3
 
@@ -87,12 +92,20 @@ database (cells, ports, pins, pin order, outline, clock tree, and the masks V4
 and M5 to M9), goals of no cell added, removed, moved or resized and at most 77
 nets rerouted, and five planted RTL faults that the bench must catch.
 
+Release 1.3 is the tree of commit bf49429. Its release run, run 022
+(`runs/022-release.rst`), was `make signoff NUM_THREADS=8
+SIGNOFF_ARGS=--release` on a fresh clone beside the project's folder with an
+empty build folder: SIGNOFF PASS on `sounding_correlator` (30 checks) and on
+`sounding_correlator_rev2` (32 checks, `frozen` 16 of 16, goals 11 of 11,
+faults 5 of 5), with nothing open, and the project checks pass on both. The
+commits after bf49429 change only documents and run records.
+
 Candidate run 021 (`runs/021-rev2-candidate.rst`), `make rev2-signoff
 NUM_THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of b73c2f8 whose base
 build was release run 020's (the content keys left every base stage as it
 was): sign-off 30 checks passed, `rebuilt` failed as a candidate's does (no
 committed views of revision 2 yet); its views and `runs/signoff.csv` were then
-committed (beb3137). The release run is recorded below when it has landed.
+committed (beb3137).
 
 | figure | release 1.2 (run 020) | revision 2 (run 021) |
 |---|---|---|
@@ -134,6 +147,11 @@ Open items of release 1.3, each with its reason:
   points its two vector-file paths at that tree's copy of the vectors.
 - The project's `lef_pins` check reads the abstract just built; the committed
   `views/rev2` LEF is held by sign-off's `rebuilt` alone.
+- `duplicates` on release 1.3's additions lists the fan-out walk of
+  `scripts/eco_rev2.py` beside the cone walk of `scripts/metal_eco_edit.py`,
+  the same-shaped summary loops of the two spread scripts (their table reader
+  is now shared in `scripts/slack_table.py`), and the usual argument and
+  database set-up lines; they are left as they are.
 
 ## Release 1.2
 
@@ -373,7 +391,8 @@ Done:
 
 - Release 1.3, revision 2 as a metal-only ECO on release 1.2: the interface,
   the plan, `eco/rev2.patch`, the ECO script and its own sign-off; candidate
-  run 021 passed every check but `rebuilt`, and its views were committed.
+  run 021 passed every check but `rebuilt`, its views were committed, and
+  release run 022 signed off both levels.
 
 Open: the items under "Release 1.3" and "Release 1.2" above.
 

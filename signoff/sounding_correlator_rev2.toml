@@ -89,8 +89,8 @@ built = "build/rev2/flow/views/sounding_correlator_ff.lib"
 committed = "views/rev2/pin_order.tsv"
 built = "build/rev2/flow/views/pin_order.tsv"
 
-# OPEN: the layer list is a placeholder (M5 to M9 and the vias between them) until the masks that
-# the ECO leaves unchanged are settled. V4 is left out because it lands on M4.
+# Masks that the ECO leaves unchanged, as settled in the design plan (section "Revision 2 on spare
+# cells"): V4 and M5 to M9 with the vias between them. The ECO changes M1 (via landings) to M4.
 [frozen]
 start = "build/flow/9_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]

@@ -7,7 +7,11 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 export NUM_THREADS B RTL_FILES
 export BUILD := $(B)
 
-include flow/config.mk
+# Flow settings: the block's, or a derivative's file that includes them (flow/u6/config.mk)
+FLOW_CONFIG ?= flow/config.mk
+include $(FLOW_CONFIG)
+FLOW_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
+export FLOW_CONFIG
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_THREADS)
 ODB_PYTHON = openroad -exit -no_init -threads $(NUM_THREADS) -python
@@ -38,7 +42,7 @@ $(B)/views/%.lib: $(LIB_DIR)/%.lib scripts/power_free_view.py
 # rewritten only then, and the stage's product depends on the key alone.
 
 synth: $(B)/1_synth.v
-$(B)/keys/synth: $(RTL_FILES) flow/synth.tcl flow/config.mk $(SYNTH_LIBS) FORCE
+$(B)/keys/synth: $(RTL_FILES) flow/synth.tcl $(FLOW_CONFIGS) $(SYNTH_LIBS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) --value "rtl=$(RTL_FILES)"
 $(B)/1_synth.v: $(B)/keys/synth
 	@mkdir -p $(B)/reports $(B)/logs
@@ -46,7 +50,7 @@ $(B)/1_synth.v: $(B)/keys/synth
 
 floorplan: $(B)/2_floorplan.odb
 $(B)/keys/floorplan: $(B)/1_synth.v flow/common.tcl flow/floorplan.tcl flow/pdn.tcl scripts/floorplan.py \
-    floorplan/pin_order.tsv flow/config.mk $(SDC_FILES) FORCE
+    floorplan/pin_order.tsv $(FLOW_CONFIGS) $(OUTLINE_FILES) $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/2_floorplan.odb: $(B)/keys/floorplan | $(KIT_LIBS)
 	$(OPENROAD) -log $(B)/logs/2_1_init.log flow/floorplan.tcl
@@ -75,7 +79,7 @@ $(B)/5_place.odb: $(B)/keys/place
 	$(OPENROAD) -log $(B)/logs/5_place.log flow/place.tcl
 
 cts: $(B)/6_cts.odb
-$(B)/keys/cts: $(B)/5_place.odb flow/common.tcl flow/wire_rc.tcl flow/cts.tcl flow/leaf_sizing.tcl flow/config.mk $(SDC_FILES) FORCE
+$(B)/keys/cts: $(B)/5_place.odb flow/common.tcl flow/wire_rc.tcl flow/cts.tcl flow/leaf_sizing.tcl $(FLOW_CONFIGS) $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/6_1_cts.odb: $(B)/keys/cts
 	$(OPENROAD) -log $(B)/logs/6_1_cts.log flow/cts.tcl
@@ -95,13 +99,13 @@ $(B)/7_1_grt.odb: $(B)/keys/grt
 	$(OPENROAD) -log $(B)/logs/7_1_grt.log flow/global_route.tcl
 
 route: $(B)/7_route.odb
-$(B)/keys/route: $(B)/7_1_grt.odb flow/common.tcl flow/wire_rc.tcl flow/detail_route.tcl flow/config.mk $(SDC_FILES) FORCE
+$(B)/keys/route: $(B)/7_1_grt.odb flow/common.tcl flow/wire_rc.tcl flow/detail_route.tcl $(FLOW_CONFIGS) $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/7_route.odb: $(B)/keys/route
 	$(OPENROAD) -log $(B)/logs/7_2_route.log flow/detail_route.tcl
 
 eco: $(B)/8_eco.odb
-$(B)/keys/eco: $(B)/7_route.odb flow/common.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_apply.tcl flow/config.mk $(SDC_FILES) FORCE
+$(B)/keys/eco: $(B)/7_route.odb flow/common.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_apply.tcl $(FLOW_CONFIGS) $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/8_eco.odb: $(B)/keys/eco
 	$(OPENROAD) -log $(B)/logs/8_eco.log flow/eco.tcl
@@ -281,8 +285,9 @@ include flow/views.mk
 include flow/column.mk
 
 # Feed points of the static drop analysis, committed: make power-sources
+POWER_SOURCES ?= signoff/power_sources.toml
 power-sources: $(B)/2_floorplan.odb scripts/power_sources.py
-	$(ODB_PYTHON) scripts/power_sources.py $< signoff/power_sources.toml
+	$(ODB_PYTHON) scripts/power_sources.py $< $(POWER_SOURCES)
 
 include flow/signoff.mk
 
@@ -290,3 +295,4 @@ include flow/eco_trial.mk
 
 include flow/rev2.mk
 include flow/eco_rev2.mk
+include flow/u6.mk

@@ -39,7 +39,7 @@ def from_synthesis(path):
         total = re.match(r"^\s+(\d+)\s+([0-9.E+]+)\s+cells$", line)
         if total and module:
             name = module.split("$", 1)[1] if "$" in module else ""
-            unit = unit_of(name.removeprefix("sounding_correlator.") + ".x") if name else "top"
+            unit = unit_of(name.partition(".")[2] + ".x") if name else "top"
             counts[unit or "top"] += int(total.group(1))
             areas[unit or "top"] += float(total.group(2))
             module = None

@@ -88,3 +88,16 @@ built = "build/u6/flow/views/sounding_correlator_u6_ff.lib"
 [[rebuilt]]
 committed = "views/u6/pin_order.tsv"
 built = "build/u6/flow/views/pin_order.tsv"
+
+# The derivative's own RTL faults, each planted in build/u6/tree/rtl
+[[fault]]
+patch = "tests/faults/u6_five_units.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/u6_pointer_copy_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/u6_pointer_copy_wrong_event.patch"
+fails = "bench"

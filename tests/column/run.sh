@@ -33,19 +33,24 @@ if [ -n "$rtl" ]; then
   [ -f "$tree/$reference" ] && reference=$tree/$reference
 fi
 
-# Design files from design.json, else every module in rtl/
-if [ -f "$list" ]; then
-  design_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$list")
-else
-  list=rtl
-  design_files=$(ls rtl/*.sv)
-fi
+# Top, design files and expected ID from design.json and the model it names, whose path is
+# relative to the design.json, so that a tree is checked against its own ID.
+[ -f "$list" ] || { echo "COLUMN FAIL (no $list)"; exit 1; }
+design=$(python3 -c '
+import importlib.util, json, os, sys
+design = json.load(open(sys.argv[1]))
+spec = importlib.util.spec_from_file_location("sounding_model", os.path.join(os.path.dirname(sys.argv[1]), design["model"]))
+model = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(model)
+print(design["top"], f"{model.ID_VALUE:08x}", *design["files"])
+' "$list") || { echo "COLUMN FAIL (no top, model ID or file list from $list)"; exit 1; }
+read -r top expected_id design_files <<< "$design"
 if [ -n "$rtl" ]; then
   design_files=$(for file in $design_files; do printf "%s " "${file/#rtl\//$rtl/}"; done)
   for file in $design_files; do
     [ -f "$file" ] || { echo "COLUMN FAIL (no design file $file)"; exit 1; }
   done
-  echo "column: RTL from $rtl, file list $list, reference $reference"
+  echo "column: RTL from $rtl, file list $list, top $top, reference $reference"
 fi
 macro_models="tests/column/ICGx1_ASAP7_75t_L.v"
 for model in models/fakeram7_2048x39.v models/fakeregfile_64x64.v; do
@@ -56,7 +61,7 @@ for model in models/fakeram7_2048x39.v models/fakeregfile_64x64.v; do
 done
 
 if ! verilator --binary --timing -Wno-fatal -j 2 --top-module sounding_column_tb \
-    --Mdir "$build/obj" -o sounding_column_tb \
+    --Mdir "$build/obj" -o sounding_column_tb -DSOUNDING_TOP="$top" -DSOUNDING_ID="'h$expected_id" \
     $reference $macro_models $design_files tests/column/sounding_column_tb.sv \
     > "$build/build.log" 2>&1; then
   grep -m 10 "%Error" "$build/build.log"

@@ -9,6 +9,9 @@ module sounding_column_tb;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int WAIT_LIMIT_CYCLES = 120000;
 
+  // run.sh defines the top and its ID from the design.json and model of the RTL under test
+  localparam logic [31:0] EXPECTED_ID = `SOUNDING_ID;
+
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
   logic core_rst_n [COPIES];
@@ -56,7 +59,7 @@ module sounding_column_tb;
   end
 
   for (genvar k = 0; k < COPIES; k++) begin : g_copy
-    sounding_correlator dut (
+    `SOUNDING_TOP dut (
       .core_clk(core_clk),
       .ring_clk(ring_clk),
       .core_rst_n(core_rst_n[k]),
@@ -547,6 +550,17 @@ module sounding_column_tb;
     wait_for_packets(COPIES);
     if (notices_received != COPIES)
       fail($sformatf("%0d reset notices after the reset, expected %0d", notices_received, COPIES));
+
+    // ID of every copy
+    requests.delete();
+    for (int copy = 0; copy < COPIES; copy++)
+      requests.push_back(request(copy, 8'h01, 8'h00, 32'h0));
+    ring_burst(requests, values, opcodes);
+    foreach (values[copy]) begin
+      $display("copy %0d ID %h, expected %h", copy, values[copy], EXPECTED_ID);
+      if (values[copy] !== EXPECTED_ID)
+        fail($sformatf("ID of copy %0d is %h, expected %h", copy, values[copy], EXPECTED_ID));
+    end
 
     // Ring addressing by hop count: CONTROL, seeds and codes of each copy
     configure_copies(0, COPIES - 1, 1);

@@ -9,6 +9,9 @@ module reset_xcheck_tb;
   localparam int RUN_CORE_CYCLES = 400;
   localparam int ACTING_EDGES = 3;
 
+  // run.sh defines the top and its ID from the design.json and model of the RTL under test
+  localparam logic [31:0] EXPECTED_ID = `SOUNDING_ID;
+
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -41,7 +44,7 @@ module reset_xcheck_tb;
   wire        result_out_first;
   wire        result_out_last;
 
-  sounding_correlator dut (
+  `SOUNDING_TOP dut (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
     .core_rst_n       (core_rst_n),
@@ -166,6 +169,20 @@ module reset_xcheck_tb;
     timing_in = '0;
   endtask
 
+  // Response to the ID read, bytes collected at ring_out
+  logic [7:0] response [7];
+  int response_bytes = 0;
+
+  always @(negedge ring_clk) begin
+    if (ring_out_valid === 1'b1) begin
+      if (ring_out_start === 1'b1)
+        response_bytes = 0;
+      if (response_bytes < 7)
+        response[response_bytes] = ring_out_data;
+      response_bytes++;
+    end
+  end
+
   int words_out = 0;
   int bytes_out = 0;
   int failures = 0;
@@ -215,6 +232,17 @@ module reset_xcheck_tb;
         end else begin
           $display("ok   %-16s known in all %0d samples", names[index], checked_samples[index]);
         end
+      end
+      if (response_bytes != 7 || response[1] !== 8'h81 || response[2] !== 8'h00) begin
+        $display("FAIL %-16s no read response to the ID request (%0d bytes, opcode %h, address %h)", "id",
+                 response_bytes, response[1], response[2]);
+        failures++;
+      end else if ({response[3], response[4], response[5], response[6]} !== EXPECTED_ID) begin
+        $display("FAIL %-16s reads %h, the model's ID is %h", "id",
+                 {response[3], response[4], response[5], response[6]}, EXPECTED_ID);
+        failures++;
+      end else begin
+        $display("ok   %-16s reads %h, the model's ID", "id", EXPECTED_ID);
       end
       if (failures == 0)
         $display("RESET XCHECK PASS");

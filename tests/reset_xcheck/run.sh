@@ -36,11 +36,20 @@ mkdir -p "$build/rtl"
 
 command -v iverilog >/dev/null || fail "iverilog not found"
 
-# Another RTL folder takes the file list of its own tree when that tree has one.
+# Another RTL folder takes the file list, top and model of its own tree when that tree has a
+# design.json. The model's path is relative to the design.json, and the model gives the ID that
+# the top must read out.
 list=design.json
 [ -n "$rtl" ] && [ -f "$(dirname "$rtl")/design.json" ] && list=$(dirname "$rtl")/design.json
-design_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$list") ||
-  fail "no design file list in $list"
+design=$(python3 -c '
+import importlib.util, json, os, sys
+design = json.load(open(sys.argv[1]))
+spec = importlib.util.spec_from_file_location("sounding_model", os.path.join(os.path.dirname(sys.argv[1]), design["model"]))
+model = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(model)
+print(design["top"], f"{model.ID_VALUE:08x}", *design["files"])
+' "$list") || fail "no top, model ID or design file list from $list"
+read -r top expected_id design_files <<< "$design"
 source_dir=rtl
 if [ -n "$rtl" ]; then
   source_dir=$rtl
@@ -48,13 +57,14 @@ if [ -n "$rtl" ]; then
   for file in $design_files; do
     [ -f "$file" ] || fail "no design file $file"
   done
-  echo "reset xcheck: RTL from $rtl, file list $list"
+  echo "reset xcheck: RTL from $rtl, file list $list, top $top"
 fi
 
-# Icarus 13 stops on two constructs of the RTL: a bit of a two-dimensional packed port taken at two
-# loop indexes (operand_crossbar) and a for loop without an initial statement (leakage_engine,
-# where it crashes). We simulate run-time copies with the same logic written the long way. A file
-# that no longer holds the construct is used as it is.
+# Icarus 13 stops on three constructs of the RTL: a bit of a two-dimensional packed port taken at two
+# loop indexes (operand_crossbar), a part of an element of a two-dimensional packed array taken at
+# loop indexes (operand_buffer with pointer copies) and a for loop without an initial statement
+# (leakage_engine, where it crashes). We simulate run-time copies with the same logic written the
+# long way. A file that no longer holds the construct is used as it is.
 compat_copy() {
   local file=$1
   shift
@@ -75,6 +85,16 @@ if grep -q 'select\[unit\]\[index\]' "$source_dir/operand_crossbar.sv"; then
 fi
 compat_copy "$source_dir/leakage_engine.sv" -e 's/for (; \([a-z_]*\) </for (\1 = \1; \1 </'
 
+# The slots and the pointer copies are only ever taken an element at a time, so unpacked arrays
+# hold the same logic.
+if grep -q 'oldest_copy\[copy\]\[1:0\]' "$source_dir/operand_buffer.sv"; then
+  compat_copy "$source_dir/operand_buffer.sv" \
+    -e 's/^\(\s*\)logic \[2:0\]\[319:0\]\(\s*\)slot;/\1logic [319:0]\2slot [3];/' \
+    -e 's/^\(\s*\)logic \[POINTER_COPIES-1:0\]\[2:0\] oldest_copy;/\1logic [2:0] oldest_copy [POINTER_COPIES];/'
+  [ "$(grep -c 'slot \[3\];\|oldest_copy \[POINTER_COPIES\];' "$build/rtl/operand_buffer.sv")" = 2 ] ||
+    fail "operand_buffer.sv changed, the unpacking rewrite no longer fits"
+fi
+
 # no_reset plants an RTL fault in a run-time copy: the south buffer count loses its reset.
 if [ "$damage" = no_reset ]; then
   compat_copy "$source_dir/results_chain.sv" -e 's/^\(\s*\)out_count <= 2.d0;/\1out_count <= out_count;/'
@@ -87,6 +107,7 @@ if [ "$damage" = x_input ]; then
 fi
 
 if ! iverilog -g2012 -gsupported-assertions -o "$build/reset_xcheck.vvp" -s reset_xcheck_tb \
+    -DSOUNDING_TOP="$top" -DSOUNDING_ID="'h$expected_id" \
     tests/reset_xcheck/ICGx1_ASAP7_75t_L.v models/fakeram7_2048x39.v models/fakeregfile_64x64.v \
     $design_files tests/reset_xcheck/reset_xcheck_tb.sv > "$build/build.log" 2>&1; then
   grep -v "sorry" "$build/build.log" | head -n 10

@@ -1,12 +1,13 @@
 #!/bin/bash
 # Scan shift simulation of the stitched netlist of one flow stage; exits non-zero unless the run
 # ends with SCAN SHIFT PASS.
-# Usage: tests/scan/run.sh STAGE [--build FOLDER] [--damage skip|enable]
-#   reads FOLDER/STAGE.odb (FOLDER defaults to build/flow)
+# Usage: tests/scan/run.sh STAGE [--build FOLDER] [--rtl FOLDER] [--damage skip|enable]
+#   reads FOLDER/STAGE.odb (FOLDER defaults to build/flow); the top comes from design.json, or from
+#   the design.json beside another RTL folder
 set -u
 cd "$(dirname "$0")/../.."
 
-usage="usage: tests/scan/run.sh STAGE [--build FOLDER] [--damage skip|enable]"
+usage="usage: tests/scan/run.sh STAGE [--build FOLDER] [--rtl FOLDER] [--damage skip|enable]"
 
 fail() {
   echo "$1"
@@ -18,11 +19,13 @@ stage=${1:-}
 [ -n "$stage" ] || fail "$usage"
 shift
 folder=build/flow
+rtl=""
 damage=""
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || fail "$usage"
   case "$1" in
     --build) folder=${2%/} ;;
+    --rtl) rtl=${2%/} ;;
     --damage) damage=$2 ;;
     *) fail "$usage" ;;
   esac
@@ -42,13 +45,21 @@ rm -rf "$build"
 mkdir -p "$build"
 
 [ -f "$database" ] || fail "no database $database"
+
+# The database's block must be the top that design.json names.
+list=design.json
+[ -n "$rtl" ] && [ -f "$(dirname "$rtl")/design.json" ] && list=$(dirname "$rtl")/design.json
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$list") ||
+  fail "no top in $list"
+[ -z "$rtl" ] || echo "top $top from $list"
+
 for tool in openroad iverilog vvp; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
 
 # chains and netlist
 if ! openroad -exit -no_init -threads 2 -python tests/scan/scan_chains.py "$database" "$build/netlist.v" \
-    "$build/chains.svh" ${damage:+--damage $damage} > "$build/chains.log" 2>&1; then
+    "$build/chains.svh" --top "$top" ${damage:+--damage $damage} > "$build/chains.log" 2>&1; then
   grep "^chain\|^FAIL\|Error" "$build/chains.log"
   fail "chain trace failed, see $build/chains.log"
 fi
@@ -73,7 +84,7 @@ done
 
 (echo '`timescale 1ns/1ps'; cat "$build/netlist.v") > "$build/netlist_timed.v"
 
-if ! iverilog -g2012 -o "$build/scan_shift.vvp" -s scan_shift_tb -I "$build" \
+if ! iverilog -g2012 -o "$build/scan_shift.vvp" -s scan_shift_tb -I "$build" -DSOUNDING_TOP="$top" \
     tests/scan/scan_shift_tb.sv "$build/netlist_timed.v" "$cells" \
     models/fakeram7_2048x39.v models/fakeregfile_64x64.v > "$build/build.log" 2>&1; then
   grep -v "sorry" "$build/build.log" | head -n 10

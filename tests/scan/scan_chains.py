@@ -13,6 +13,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("database")
 parser.add_argument("netlist")
 parser.add_argument("chains")
+parser.add_argument("--top", required=True)
 parser.add_argument("--damage", choices=["skip", "enable"])
 args = parser.parse_args()
 
@@ -20,6 +21,9 @@ tech = Tech()
 design = Design(tech)
 design.readDb(args.database)
 block = design.getBlock()
+if block.getName() != args.top:
+    print(f"FAIL the database holds {block.getName()}, not the top {args.top}")
+    sys.exit(1)
 
 BUFFER = re.compile(r"^(BUFx\d+f?|HB\dxp67)_ASAP7_75t_")
 INVERTER = re.compile(r"^(INVx\d+|INVxp\d+|CKINVDCx[\dp]+)_ASAP7_75t_")

@@ -16,7 +16,8 @@ module scan_shift_tb;
   logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
 
-  sounding_correlator dut (
+  // run.sh defines the top from design.json
+  `SOUNDING_TOP dut (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
     .core_rst_n       (1'b1),

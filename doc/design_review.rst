@@ -4,10 +4,11 @@ Design review
 Findings R1 to R12 come from the review of the plan before design work,
 cases S1 to S5 from a second review of the plan, F1 from the first
 whole-block sign-off runs after the RTL freeze, P1 to P5 from the review
-of the plan for release 1.1 (power and area recovery), and L1 to L5 from the
+of the plan for release 1.1 (power and area recovery), L1 to L5 from the
 review of the plan for release 1.2 (spare cells, the wire estimate, skew and
-the column timed flat), and M1 to M5 from the review of the plan for release
-1.3 (revision 2 as a metal-only ECO). Each row gives the failing
+the column timed flat), M1 to M5 from the review of the plan for release
+1.3 (revision 2 as a metal-only ECO), and D1 to D5 from the review of the plan
+for the derivative ``sounding_correlator_u6`` (six MAC units). Each row gives the failing
 case, its severity, the fix taken into the specification, and the test or run
 that covers it. Where the
 covering test does not exist yet, the row says so.
@@ -342,3 +343,55 @@ covering test does not exist yet, the row says so.
      - CI on each landing (``.ci/run`` steps ``rev2_bench`` and
        ``rev2_early``; on 9e2ee02 17 steps passed in 19 minutes, bench 16 of
        16, coverage, mutants 29 of 30 and faults 5 of 5 on the new level)
+   * - D1
+     - The RTL fix for the operand buffer's class competes with the 350 ps
+       insertion limit. At five units a pointer copy for each unit read
+       366.9 ps at SS at global route and eight copies 347.8 ps (run 015),
+       and the derivative adds a sixth gated unit on a taller die. A freeze
+       at -47 ps of placed setup cannot reach +10 ps, because the block never
+       gained more than a few picoseconds after placement.
+     - high
+     - The eight-copy form goes into the derivative's change before the trial
+       synthesis. The RTL freezes only with placed setup of at least +10 ps
+       at SS (or within 5% of the period, with the class and its cause
+       named), insertion within 350 ps and skew within 45 ps at global route.
+     - planned: the derivative's placement record and the record of its
+       first full pass
+   * - D2
+     - Detailed routing of the block peaked at 26.9 GB at eight threads (run
+       008). Both flows side by side need about 54 GB on a machine of 48 GB
+       without swap.
+     - high
+     - The derivative runs after the block's levels, or only stages that fit
+       overlap. Each stage's peak memory is recorded.
+     - planned: the first ``make signoff`` of three levels and its run
+       record
+   * - D3
+     - Making the checked-in model take ``MAC_UNITS`` as a setting moves lines
+       that ``eco/rev2.patch`` patches, and ``make rev2-tree`` refuses any
+       offset.
+     - medium
+     - The model, its tests and the revision 2 patch stay byte for byte. The
+       derivative's change, applied after revision 2's, sets ``MAC_UNITS`` in
+       the model.
+     - planned: CI's revision 2 steps, and release 1.2's and revision 2's
+       databases equal to run 022's
+   * - D4
+     - A wrapper top leaves ``sounding_correlator`` at five units, and the
+       column test and the reset check instantiate it by name, so both pass
+       on a five-unit design. A wrapper also prefixes the hierarchical names
+       in the crossing entries.
+     - medium
+     - The top is renamed ``sounding_correlator_u6`` with ``MAC_UNITS``
+       defaulting to 6. Each test takes its top from the tree's
+       ``design.json``, and the column test reads ID 0x5C0D_0602 in every
+       copy.
+     - planned: the column test and the reset check on the derivative,
+       each seen to fail once on a five-unit top
+   * - D5
+     - CI places release 1.2, whose layout must not change, and never the
+       derivative.
+     - medium
+     - CI's flow through global placement, and the floorplan and spare
+       checks with their planted faults, move to the derivative.
+     - planned: CI on each landing

@@ -6,7 +6,9 @@ in a column. Every copy is the same macro, placed unmirrored at a pitch of
 268.920 um (the block's height), with the south edge of copy k abutting the
 north edge of copy k + 1. Nothing in a copy
 depends on its place in the column: its copy number comes from the ring hop
-count and its copy id and chain-head setting from its registers.
+count and its copy id and chain-head setting from its registers. A chip
+variant stamps the full-rate derivative ``sounding_correlator_u6`` in the same
+way (Derivative sounding_correlator_u6).
 
 Outline and pins
 ----------------
@@ -863,3 +865,125 @@ the routed block, with the views built from it.
    * - ``make check-column-layout``
      - pass, see Stamped column
      - 2 of 2 fail
+
+Derivative sounding_correlator_u6
+---------------------------------
+
+The derivative is the block with six MAC units and revision 2 of the
+function, built as a macro of its own. It runs 750 M subcarriers/s and reads
+ID 0x5C0D_0602 (interface document, Derivative with six MAC units). The chip
+variant stamps four copies of it in a column as the chip does with the block,
+unmirrored, with the south edge of copy k abutting the north edge of copy
+k + 1, at a pitch of the derivative's height.
+
+What stays the block's
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, modes, resets, ports and pin names, port budgets, uncertainties,
+corners, packets, ring protocol and timing broadcast are the block's. The
+connection table under Outline and pins, Timing at the boundary, Clocks and
+resets, and the chip's clock assumption of 20 ps between copies therefore hold
+for a column of derivatives unchanged. The derivative has no wrapper, so its
+hierarchical names, crossing entries and constraints are the block's as well.
+
+Outline
+~~~~~~~
+
+The outline is derived from the derivative's trial synthesis by the rule that
+the block's was frozen by (design plan, Derivative with six MAC units). It is a
+trial outline until the derivative's RTL freeze, so the chip variant's
+floorplan should take the pitch from the frozen outline, which will replace
+the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - block
+     - derivative (trial)
+   * - bounding box
+     - 163.728 x 268.920 um
+     - 166.968 x 274.320 um
+   * - notch, east of x and south of y
+     - x = 98.226 um, y = 94.230 um
+     - x = 100.170 um, y = 96.120 um
+   * - L area
+     - 37,858 um2
+     - 39,382.0 um2
+   * - macros
+     - 8
+     - 9
+
+The notch is 40% of the width by 35% of the height, as in the block, and is
+1.296 um wider and 1.890 um taller than the block's.
+
+Pins and supply
+~~~~~~~~~~~~~~~
+
+The north and south pins keep release 1.2's order, layer (M5) and x
+positions, 75.996 to 93.852 um from the west edge as in the pin table above.
+They lie inside the western 60% of the 166.968 um edge, so twin pins still
+meet at each abutment. The clocks, resets, subcarrier input and scan ports
+stay on the west edge, and their positions are in the derivative's pin-order
+file.
+
+The supply stripes keep the block's pitch (10.8 um) and offsets from the west
+edge (the first VSS stripe at 2.808 um and the first VDD stripe at 3.704 um),
+so the chip's M8 straps cross them as they cross the block's. The static drop
+limit stays 2%. One copy is estimated at about 43 mW at TT, about 172 mW for
+four, and 21 mW of a copy are the memory estimates (three 2048 x 39 RAMs at
+4 mW and six register files at 1.5 mW). The measured figure will come from
+the derivative's first full pass.
+
+Views
+~~~~~
+
+The derivative's LEF, its Liberty models at SS, TT and FF and its pin order
+will be committed under ``views/u6`` from its first full pass. Its sign-off
+configuration holds each to the one just built (``[[rebuilt]]``), as the
+block's does. The GDS, netlist, SPEF and SDC are taken from
+``build/u6/flow/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - committed under ``views/u6``
+   * - abstract
+     - ``sounding_correlator_u6.lef``
+     - yes
+   * - timing models
+     - ``sounding_correlator_u6_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - yes
+   * - pin order
+     - ``pin_order.tsv``
+     - yes
+   * - layout, netlist, parasitics, constraints
+     - ``sounding_correlator_u6.gds``, ``.v``, ``.spef``, ``.sdc``
+     - no
+
+The block's views under ``views`` and revision 2's under ``views/rev2`` do not
+change.
+
+Building
+~~~~~~~~
+
+The derivative's sources are release 1.2's with ``eco/rev2.patch`` and the
+patches in ``derivative/u6`` applied in a tree of their own, and its flow runs
+in a build folder of its own with ``flow/u6/config.mk``. Any flow target of
+the block can be run for the derivative with the prefix ``u6-``.
+
+::
+
+    make u6-tree      # build/u6/tree: patched sources and the vectors made again
+    make u6-gds       # synthesis to the final database and GDS in build/u6/flow
+    make u6-views     # hand-off views in build/u6/flow/views
+
+Sign-off treats the derivative as its own level, ``sounding_correlator_u6``
+(``signoff/sounding_correlator_u6.toml``), with its own locked limits. The
+block's detailed routing peaked at 26.9 GB at eight threads (run 008), so
+``make signoff`` is to run the derivative after the block's two levels and not
+beside them. The flat column timing and the column layout check are made on
+four copies of the derivative (``make u6-column-timing`` and ``make
+u6-check-column-layout``).

@@ -9,7 +9,8 @@ states what is seen at the ports and registers, fully enough to verify the
 block from it. Sizes and derivations are in the design plan.
 
 Numbers in this document use ``MAC_UNITS`` = U = 5, the value of the hardened block,
-unless stated. Bit 0 is the
+unless stated. The derivative ``sounding_correlator_u6`` differs only as its own
+section at the end says. Bit 0 is the
 least significant bit. All arithmetic is two's complement.
 
 Clocks and resets
@@ -631,3 +632,39 @@ Throughput
 The leakage engine takes one group per 136 / U cycles on average, which is
 16 x U / 136 subcarriers per cycle, or 625 M subcarriers per second for U = 5
 at 1,062.5 MHz (750 M for U = 6).
+
+Derivative with six MAC units
+-----------------------------
+
+``sounding_correlator_u6`` is the block with ``MAC_UNITS`` = 6 and revision 2
+of the function. Its pins and their names, clocks, resets, the subcarrier
+input rules, the timing broadcast, windows, packets, the results chain, the
+ring protocol and every register but ID are exactly those of revision 2. At
+the ports and registers it differs in the following alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 2 (U = 5)
+     - derivative (U = 6)
+   * - ID reset value
+     - 0x5C0D_0502
+     - 0x5C0D_0602 (bits 15:8 ``MAC_UNITS`` = 6, bits 7:0 revision 2)
+   * - throughput, one group per 136 / U cycles
+     - 625 M subcarriers/s
+     - 750 M subcarriers/s
+   * - rate kept up with and never overrun (Rate, Overrun)
+     - 16 x 5 = 80 subcarriers in every 136 cycles
+     - 16 x 6 = 96 subcarriers in every 136 cycles
+
+The derivative's bench runs the capacity run at 96 subcarriers in every 136
+cycles. A controller tells the derivative from the block by ID bits 15:8, and
+STATUS bit 4 (``window_missed``) behaves as revision 2's under Registers. The
+outline, views and power of the macro are its own, and the integration notes
+give them (Derivative sounding_correlator_u6).
+
+The leakage sums do not depend on how the pairs are spread over the units,
+because every product is rounded before it is summed. Where no group is lost
+to overrun, the leakage and channel words of a window are therefore the same
+as revision 2 would send for the same input.

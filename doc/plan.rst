@@ -14,7 +14,8 @@ from north to south.
 The ports, registers, packets and every rule that verification needs are in
 the Sounding correlator interface document. This plan derives the sizes and
 margins, describes the units and memories, and gives the floorplan and
-clocking.
+clocking. A full-rate derivative with six MAC units, ``sounding_correlator_u6``,
+is a macro of its own and is planned in the last section.
 
 Clocks and budgets
 ------------------
@@ -108,7 +109,8 @@ group:
 
 The block is built with U = 5 (see Sizing), so the engine keeps up with one
 group every 27.2 cycles and has 6% in hand against the 29 cycles of the
-demodulator's limit. U = 6 would give 22.67 cycles and 750 M/s. Split
+demodulator's limit. U = 6 gives 22.67 cycles and 750 M/s, which the
+derivative uses (Derivative with six MAC units). Split
 job s of engine group g goes to unit (r x g + s) mod U. Unit u can therefore
 only ever take the split pairs s with s = u mod gcd(r, U), and it keeps one
 partial word for each of them. Over U groups every unit does the same work.
@@ -746,3 +748,389 @@ registers that are written again before use and clocks the RAM with its
 enable low. Output traces of all bench runs, from zeros, ones and random
 starts, were the same with and without it. The bench may not reach inside the
 design, so this mutant stays a survivor.
+
+Derivative with six MAC units
+-----------------------------
+
+The full-rate derivative ``sounding_correlator_u6`` is the block with six MAC
+units, built as a macro of its own for a chip variant that stamps four copies
+of it in a column. It takes one group every 136 / 6 = 22.67 core cycles, so it
+runs 750 M subcarriers/s, and it carries revision 2 of the function with ID
+0x5C0D_0602. Release 1.2 and revision 2 do not change.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything a neighbour, the chip or the controller deals with is the block's:
+the clocks, modes and resets, the ports and their names, the port budgets,
+the uncertainties and corners, the packet, the ring protocol and the timing
+broadcast. The figures that belong to the derivative are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2 and revision 2
+     - derivative
+   * - MAC units
+     - 5
+     - 6
+   * - ``fakeregfile_64x64`` register files
+     - 5 (eight macros in all)
+     - 6 (nine macros in all)
+   * - operand crossbar
+     - 16 estimates of two slots to 10 ports
+     - 16 estimates of two slots to 12 ports
+   * - pairs a unit owns
+     - 27
+     - 22
+   * - split jobs a group
+     - 1
+     - 4
+   * - words a bank
+     - 28 (27 owned, 1 partial)
+     - 24 (22 owned, 2 partial)
+   * - throughput
+     - 625 M subcarriers/s
+     - 750 M subcarriers/s
+   * - capacity run rate, subcarriers per 136 cycles
+     - 16 x 5 = 80
+     - 16 x 6 = 96
+   * - ID
+     - 0x5C0D_0502 (revision 2)
+     - 0x5C0D_0602 (revision 2)
+   * - planned placed cells
+     - about 77,000
+     - 82,000
+
+The derivative is signed off as its own level, ``sounding_correlator_u6``,
+with its own locked limits. They keep the block's clocks (``core_clk`` at
+0.941 ns, ``ring_clk`` at 10 ns), modes (func and shift), port budgets,
+uncertainties, power measurement at TT over the workload run, 2% static drop
+and signals on M1 to M7. Its goals are a throughput of at least 750 M/s and
+at least 10 ps of setup and of hold. There is no outline goal yet, because the
+die area is added at the derivative's RTL freeze.
+
+Sources
+~~~~~~~
+
+The derivative has no checked-in RTL of its own. ``make u6-tree`` copies release 1.2's
+sources to ``build/u6/tree``, applies ``eco/rev2.patch`` exactly as it stands
+and then the patches in ``derivative/u6`` in order, and makes the vectors
+again with the tree's model. A patch that needs an offset or fuzz stops the
+build, because it was made against another tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - changes
+   * - ``01-six-units``
+     - top renamed ``sounding_correlator_u6`` with ``MAC_UNITS`` defaulting
+       to 6, the model's ``MAC_UNITS`` set to 6, the top and flow
+       configuration in ``design.json``
+   * - ``02-operand-pointer-copies``
+     - eight copies of the operand buffer's oldest-slot pointer, each
+       selecting 40 of the 320 bits of both slot multiplexers
+   * - ``03-bench``
+     - the bench's DUT name, the ID it expects, and the lines that
+       ``MAC_UNITS`` moves
+
+We rename the top rather than wrap it. A wrapper would leave a five-unit
+``sounding_correlator`` in the tree, and the column test and reset check,
+which instantiate the top by name, would pass on it. It would also prefix
+every hierarchical name. With the rename, the hierarchical names, the
+crossing entries and the constraints are the block's.
+
+The checked-in tree, ``eco/rev2.patch``, the model and ``tests/test_model.py``
+do not change. Turning the model's ``MAC_UNITS`` into a setting would move
+lines that the revision 2 patch patches, and ``make rev2-tree`` refuses any
+offset, so the derivative's own patch sets the value after revision 2's has
+applied.
+
+Split jobs at six units
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With six units, 6 x 22 = 132 pairs of a group are owned and r = 136 mod 6 = 4
+are split. Split job s of engine group g goes to unit (4g + s) mod 6. Because
+gcd(4, 6) = 2, unit u only ever takes the split pairs s with s = u mod 2, two
+of them, so each bank holds 22 owned and 2 partial words. The first three
+groups go like this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - s = 0
+     - s = 1
+     - s = 2
+     - s = 3
+   * - 0
+     - unit 0
+     - unit 1
+     - unit 2
+     - unit 3
+   * - 1
+     - unit 4
+     - unit 5
+     - unit 0
+     - unit 1
+   * - 2
+     - unit 2
+     - unit 3
+     - unit 4
+     - unit 5
+
+After these three groups every unit has formed 3 x 22 + 2 = 68 products, and
+the pattern repeats. The readout adds the partial words as it does in the
+block, so the leakage sums are exactly those of one unit per pair.
+
+Operand crossbar and pointer copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar brings the 16 estimates of the current and the next slot to two
+operand ports of every unit, 12 ports at six units against 10. The path from
+the operand buffer's slot pointer into the MAC units' operand registers was
+the worst setup class of the block at SS (+14.4 ps in run 015, +15.3 ps in
+release 1.2). One pointer register drives the selects of both 320-bit slot
+multiplexers through a buffer tree, and with 12 ports we expect this class to
+fail first.
+
+Run 015 measured two RTL fixes at five units, both at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - class slack gained
+     - cells added
+     - insertion at SS
+   * - a pointer copy for each unit, which selects its own operands
+     - about +100 ps
+     - 2,600
+     - 366.9 ps
+   * - eight pointer copies, each driving 40 bits of the shared slot
+       multiplexers
+     - +130 ps
+     - 138
+     - 347.8 ps
+
+The copy per unit breaks the 350 ps insertion limit, so the derivative takes
+the eight copies (``02-operand-pointer-copies``), and the trial synthesis
+below already has them. Each copy turns from its own state and not from the
+master pointer, because synthesis would otherwise merge the copies back into
+one register. An assertion in the RTL holds every copy equal to the master
+pointer.
+
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+Run 023 synthesized the derivative with the flow's own script
+(``flow/synth.tcl``): 74,818 cells and 20,713.0 um2 with macros, against
+68,842 cells and 19,789.8 um2 for release 1.2.
+
+.. list-table:: Synthesized cells by unit
+   :header-rows: 1
+
+   * - unit
+     - release 1.2
+     - derivative
+     - change
+   * - MAC units
+     - 19,255 (5)
+     - 23,106 (6)
+     - +3,851
+   * - correlator lanes
+     - 15,700
+     - 15,700
+     - 0
+   * - operand crossbar
+     - 4,446
+     - 5,968
+     - +1,522
+   * - accumulator banks
+     - 5,413
+     - 5,413
+     - 0
+   * - results readout
+     - 4,688
+     - 4,682
+     - -6
+   * - reference generator
+     - 3,503
+     - 3,502
+     - -1
+   * - channel accumulator
+     - 2,781
+     - 2,780
+     - -1
+   * - window control
+     - 2,727
+     - 2,730
+     - +3
+   * - operand buffer
+     - 2,512
+     - 2,627
+     - +115
+   * - ring node
+     - 2,347
+     - 2,344
+     - -3
+   * - leakage engine (top of the unit)
+     - 1,546
+     - 1,942
+     - +396
+   * - results chain
+     - 1,503
+     - 1,503
+     - 0
+   * - leakage scheduler
+     - 1,159
+     - 1,308
+     - +149
+   * - ingest
+     - 991
+     - 942
+     - -49
+   * - ports, correlator array top, timing relay, synchronizers
+     - 271
+     - 271
+     - 0
+   * - total
+     - 68,842
+     - 74,818
+     - +5,976
+
+A MAC unit stays at 3,851 cells. The crossbar grows by about a third for a
+fifth more ports, and the operand buffer's 115 new cells are the pointer
+copies. Release 1.2 placed 76,414 cells from 68,827 synthesized, a factor of
+1.110, which puts the derivative at about 83,000 placed cells, within 10% of
+the 82,000 planned.
+
+Outline
+~~~~~~~
+
+The outline follows the rule that the block's was frozen by. The L's bounding
+box keeps the block's ratio of height to width (268.920 / 163.728 = 1.642).
+The notch is 40% of the width by 35% of the height at the south-east corner.
+Die and notch lie on the site (0.054 um) and row (0.270 um) grid with a core
+inset of 1.08 um. The box is the one whose L the synthesized cells and the
+nine macros fill to 53%.
+
+``scripts/derive_outline.py`` applies the rule to the floorplan stage's areas,
+9,307.2 um2 of cells after tie cells and 11,565.4 um2 of macros, and writes
+``flow/u6/outline.mk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - derivative
+   * - die (bounding box)
+     - 163.728 x 268.920 um
+     - 166.968 x 274.320 um
+   * - box area
+     - 44,030 um2
+     - 45,802.7 um2
+   * - notch, x to the east edge and y from 0
+     - from x = 98.226 um, to y = 94.230 um
+     - from x = 100.170 um, to y = 96.120 um
+   * - notch size
+     - 65.502 x 94.230 um
+     - 66.798 x 96.120 um
+   * - L area
+     - 37,858 um2
+     - 39,382.0 um2
+   * - starting utilization
+     - 53%
+     - 0.5300
+
+This is a trial outline until the derivative's RTL freeze.
+
+Floorplan
+~~~~~~~~~
+
+``scripts/floorplan.py`` places the nine macros without change to the script.
+The accumulator strips stand in the north-west as in the block, with the
+pipeline channel between A and B. The six register files stand above the notch
+in two columns of three, and each MAC unit sits west of its RAM. The crossbar
+and the operand buffer sit at the inner corner of the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - x (um)
+     - y (um)
+   * - strip A
+     - 1.080 to 21.410
+     - 106.608 to 273.208
+   * - strip B
+     - 35.424 to 55.754
+     - 106.608 to 273.208
+   * - strip C
+     - 55.754 to 76.084
+     - 106.608 to 273.208
+   * - register files, west column
+     - 121.122 to 129.482
+     - rows at 100.416, 130.576 and 160.736, each 28 um tall
+   * - register files, east column
+     - 157.518 to 165.878
+     - rows at 100.416, 130.576 and 160.736, each 28 um tall
+
+The north and south pins keep release 1.2's order and x positions (76 to
+94 um from the west edge), inside the western 60% of the 166.968 um edge, so
+twin pins still meet when copies abut. The clock, reset, subcarrier and scan
+pins are on the west edge. The power grid, taps, blockages over the notch and
+spare cells are placed as in release 1.2.
+
+Risks
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - risk
+     - limit
+     - notes
+   * - clock insertion
+     - at most 350 ps at every corner
+     - The eight-copy fix read 347.8 ps at SS at global route with five
+       units, and the derivative adds a sixth gated unit on a taller die.
+       Checked at global route before the RTL freeze.
+   * - skew at the registers
+     - at most 45 ps at SS
+     - Checked at global route before the RTL freeze.
+   * - power
+     - about 43 mW at TT
+     - An estimate: release 1.2's 40.5 mW, the sixth register file's 1.5 mW
+       and a unit's clock and leakage.
+   * - static drop
+     - within 2%
+     - The grid keeps release 1.2's pitch and offsets.
+   * - detailed routing memory
+     - the machine's 48 GB, without swap
+     - The block peaked at 26.9 GB at eight threads (run 008), so both flows
+       side by side would need about 54 GB. ``make signoff`` is to run the
+       derivative after the block's two levels and record each stage's peak
+       memory.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL freezes on its first full pass when three figures hold:
+
+* placed setup at SS of at least +10 ps, or, for a class that cannot reach it
+  by an RTL change, within 5% of the period with the class and its cause named
+  in the record
+* insertion at SS within 350 ps at global route
+* skew at the registers within 45 ps at SS at global route
+
+We ask for the setup margin at placement because the block never gained more
+than a few picoseconds after it (run 015 placed at +10.4 ps and signed off at
++14.4 ps), so a freeze at -47 ps of placed setup could not reach +10 ps. The
+frozen outline then goes into this plan and the README, and its die area into
+the derivative's limits.
+
+.. figure pending: placed setup at SS, insertion and skew at global route of the derivative's first full pass

@@ -86,8 +86,10 @@ for bterm in sorted(block.getBTerms(), key=lambda bterm: bterm.getName()):
     for layer, rect in shapes:
         if layer.getType() != "ROUTING" or layer.getRoutingLevel() > 7:
             raise SystemExit(f"pin {bterm.getName()} is on {layer.getName()}, above M7")
-        if not any(rect[0] >= area[0] and rect[2] <= area[2] and rect[1] >= area[1] and rect[3] <= area[3]
-                   for area in outline):
+        # A stripe above the notch may straddle the notch's x, so a shape is held to the box less
+        # the notch rather than to one of the L's two rectangles.
+        inside_box = rect[0] >= 0 and rect[1] >= 0 and rect[2] <= width and rect[3] <= height
+        if not inside_box or overlaps(rect, (notch_x, 0, width, notch_y)):
             raise SystemExit(f"pin {bterm.getName()} is not inside the L")
     pins.append((bterm, shapes))
 

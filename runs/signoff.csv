@@ -27,3 +27,17 @@ sounding_correlator_rev2,setup_slack_ns,0.015202
 sounding_correlator_rev2,synth_cells,68831
 sounding_correlator_rev2,timed_endpoints,33523
 sounding_correlator_rev2,wire_length_um,487229
+sounding_correlator_u6,bench_throughput_msps,750
+sounding_correlator_u6,cell_area_um2,10544
+sounding_correlator_u6,core_area_um2,44854.1
+sounding_correlator_u6,die_area_um2,45802.7
+sounding_correlator_u6,excepted_endpoints,1130
+sounding_correlator_u6,exceptions,11
+sounding_correlator_u6,hold_slack_ns,0.015367
+sounding_correlator_u6,max_delays_ns,0.941
+sounding_correlator_u6,period_ns,0.941
+sounding_correlator_u6,power_mw,42.7086
+sounding_correlator_u6,setup_slack_ns,0.016354
+sounding_correlator_u6,synth_cells,74802
+sounding_correlator_u6,timed_endpoints,34963
+sounding_correlator_u6,wire_length_um,531532

@@ -13,12 +13,18 @@ include $(FLOW_CONFIG)
 FLOW_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
 export FLOW_CONFIG
 
-OPENROAD = openroad -exit -no_init -threads $(NUM_THREADS)
-ODB_PYTHON = openroad -exit -no_init -threads $(NUM_THREADS) -python
+# Every stage key lists the RTL, so RTL without the top would change the keys of a derivative's
+# folder and start its flow again from synthesis. make u6-STAGE passes the tree's RTL.
+ifeq ($(if $(RTL_FILES),$(shell grep -lE '^\s*module\s+$(TOP)\b' $(RTL_FILES) 2>/dev/null)),)
+$(error RTL_FILES hold no module $(TOP) of $(FLOW_CONFIG): give the design's own RTL, as make u6-STAGE does)
+endif
+
+OPENROAD = $(MEMORY) openroad -exit -no_init -threads $(NUM_THREADS)
+ODB_PYTHON = $(MEMORY) openroad -exit -no_init -threads $(NUM_THREADS) -python
 STAMP = python3 scripts/stamp.py
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all picture unit-picture spare-picture power-estimate power-groups hold-slacks hold-correlation wire-correlation clock-report clock-branches check-clock-branches-faults synth floorplan scan gplace place cts grt route eco final gds ci ci-flow check-stage check-floorplan check-floorplan-faults check-spares check-spares-faults early macro-views clean FORCE
+.PHONY: all picture unit-picture spare-picture power-estimate power-groups hold-slacks hold-correlation wire-correlation clock-report clock-branches check-clock-branches-faults synth floorplan scan gplace place cts grt route eco final gds ci ci-flow check-stage check-floorplan check-floorplan-faults check-spares check-spares-faults early early-synth check-clock-skew memory-report macro-views clean FORCE
 all: gds
 
 $(B)/kit/%.lib: $(LIB_DIR)/%.lib.gz
@@ -127,6 +133,56 @@ $(B)/9_final.gds: $(B)/9_final.def scripts/stream_gds.py
 	  -rd allow_empty='fake.*' > $(B)/logs/9_gds.log 2>&1 || { tail -n 5 $(B)/logs/9_gds.log; exit 1; }
 	@tail -n 3 $(B)/logs/9_gds.log
 
+# Peak memory of each stage: every OpenROAD command of a stage runs under GNU time, which appends
+# its wall time, peak resident size, exit status and command to $(B)/logs/<stage>.odb.mem. MEMORY
+# is set for the stage products alone (private, so no other target is timed), and nothing that
+# the stages write changes. Synthesis is taken from the peak that Yosys logs itself.
+# make memory-report gathers them.
+STAGE_PRODUCTS = $(addprefix $(B)/,2_floorplan.odb 3_scan.odb 4_gplace.odb 5_place.odb 6_1_cts.odb 6_cts.odb \
+  7_1_grt.odb 7_route.odb 8_eco.odb 9_final.odb)
+$(STAGE_PRODUCTS): private MEMORY = /usr/bin/time -a -o $(B)/logs/$(@F).mem -f "%e\t%M\t%x\t%C"
+$(STAGE_PRODUCTS): | $(B)/logs
+$(B)/logs:
+	mkdir -p $@
+
+# The latest record of each command counts, so a stage run again replaces its figures.
+define MEMORY_REPORT
+import glob
+import os
+import re
+import sys
+
+build = sys.argv[1]
+rows = []
+synth_log = f"{build}/logs/1_synth.log"
+if os.path.isfile(synth_log):
+    found = re.search(r"time: ([0-9.]+)s.*MEM: ([0-9.]+) MB peak", open(synth_log).read())
+    if found:
+        rows.append(("1_synth.v", 1, float(found.group(1)), float(found.group(2)) / 1024, 0, "yosys, from its log"))
+for path in sorted(glob.glob(f"{build}/logs/*.odb.mem")):
+    latest = {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) >= 4:
+            latest[fields[3]] = fields
+    if latest:
+        peak = max(latest.values(), key=lambda fields: int(fields[1]))
+        rows.append((os.path.basename(path)[:-4], len(latest), sum(float(fields[0]) for fields in latest.values()),
+                     int(peak[1]) / 1048576, sum(fields[2] != "0" for fields in latest.values()),
+                     peak[3].split(" -log ")[-1].split()[0]))
+if not rows:
+    sys.exit(f"memory-report: no records in {build}/logs (*.odb.mem, 1_synth.log)")
+print("stage\tcommands\tseconds\tpeak_gb\tfailed\tpeak_at")
+for row in rows:
+    print("%s\t%d\t%.0f\t%.2f\t%d\t%s" % row)
+endef
+export MEMORY_REPORT
+
+memory-report:
+	@mkdir -p $(B)/reports
+	@python3 -c "$$MEMORY_REPORT" $(B) > $(B)/reports/memory.tsv.new && mv $(B)/reports/memory.tsv.new $(B)/reports/memory.tsv
+	@cat $(B)/reports/memory.tsv
+
 # Clock insertion delay and skew at registers and SRAM clock pins, one session a corner:
 # make clock-report STAGE=6_cts (after routing, the final SPEF is read)
 clock-report: $(B)/$(STAGE).odb | $(KIT_LIBS)
@@ -136,6 +192,18 @@ clock-report: $(B)/$(STAGE).odb | $(KIT_LIBS)
 	    $(OPENROAD) -log $(B)/logs/clock_$(STAGE)_$$corner.log flow/clock_report.tcl > /dev/null || status=1; \
 	  cat $(B)/reports/clock_$(STAGE)_$$corner.txt; \
 	done; exit $$status
+
+# Skew of the core clock at the registers at SS, from the report above, then its two planted
+# faults: make check-clock-skew STAGE=9_final (after make clock-report STAGE=9_final)
+CLOCK_SKEW_CHECK = python3 scripts/check_clock_skew.py $(B)/reports/clock_$(STAGE)_ss.txt --database $(B)/$(STAGE).odb
+check-clock-skew:
+	$(CLOCK_SKEW_CHECK)
+	@mkdir -p $(B)/logs
+	@for fault in late missing; do \
+	  if $(CLOCK_SKEW_CHECK) --damage $$fault > $(B)/logs/clock_skew_fault_$$fault.log 2>&1; \
+	  then echo "fault $$fault: not caught"; exit 1; \
+	  else echo "fault $$fault: caught ($$(grep -m1 '^FAIL' $(B)/logs/clock_skew_fault_$$fault.log))"; fi; \
+	done
 
 # Clock arrival by branch (free registers, each clock gate, each SRAM), one session a corner:
 # make clock-branches STAGE=6_cts; the final stage reads the final SPEF, global route its guides
@@ -210,11 +278,18 @@ check-spares-faults: $(B)/$(SPARE_FAULT_STAGE).odb
 	  else echo "fault $$fault: not caught (exit $$status)"; exit 1; fi; \
 	done
 
+# Sign-off's configuration of the design that the flow settings name. EARLY_ARGS can give the
+# early runs another folder (--out).
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 early: $(B)/4_gplace.odb $(MACRO_VIEWS)
-	signoff run signoff/sounding_correlator.toml --early $(B)/4_gplace.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/4_gplace.odb $(EARLY_ARGS)
 
-# The flow's part of CI: synthesis to global placement, then the stage checks, the floorplan
-# check and its planted faults, and sign-off's early run.
+# The same on the synthesized netlist, for the levels that CI no longer places
+early-synth: $(B)/1_synth.v $(MACRO_VIEWS)
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/1_synth.v $(EARLY_ARGS)
+
+# The flow's part of CI, on the derivative (make u6-ci-flow): synthesis to global placement, then
+# the stage checks, the floorplan and spare checks with their planted faults, and sign-off's early run.
 ci-flow: check-stage check-floorplan check-floorplan-faults early
 	$(MAKE) -s check-spares SPARE_STAGE=4_gplace
 	$(MAKE) -s check-spares-faults
@@ -296,3 +371,4 @@ include flow/eco_trial.mk
 include flow/rev2.mk
 include flow/eco_rev2.mk
 include flow/u6.mk
+include flow/reports.mk

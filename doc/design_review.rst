@@ -355,8 +355,8 @@ covering test does not exist yet, the row says so.
        synthesis. The RTL freezes only with placed setup of at least +10 ps
        at SS (or within 5% of the period, with the class and its cause
        named), insertion within 350 ps and skew within 45 ps at global route.
-     - planned: the derivative's placement record and the record of its
-       first full pass
+     - runs 023 (placed setup +4.2 ps with its classes named; insertion
+       335.1 ps and skew 40.3 ps at global route) and 024 (first full pass)
    * - D2
      - Detailed routing of the block peaked at 26.9 GB at eight threads (run
        008). Both flows side by side need about 54 GB on a machine of 48 GB
@@ -364,8 +364,8 @@ covering test does not exist yet, the row says so.
      - high
      - The derivative runs after the block's levels, or only stages that fit
        overlap. Each stage's peak memory is recorded.
-     - planned: the first ``make signoff`` of three levels and its run
-       record
+     - run 024 (detailed route 28.0 GB at eight threads); the first
+       ``make signoff`` of three levels and its record: open
    * - D3
      - Making the checked-in model take ``MAC_UNITS`` as a setting moves lines
        that ``eco/rev2.patch`` patches, and ``make rev2-tree`` refuses any
@@ -374,8 +374,9 @@ covering test does not exist yet, the row says so.
      - The model, its tests and the revision 2 patch stay byte for byte. The
        derivative's change, applied after revision 2's, sets ``MAC_UNITS`` in
        the model.
-     - planned: CI's revision 2 steps, and release 1.2's and revision 2's
-       databases equal to run 022's
+     - CI's revision 2 steps; ``make u6-tree`` applies ``eco/rev2.patch``
+       without offset or fuzz; databases equal to run 022's: open until the
+       first ``make signoff`` of three levels
    * - D4
      - A wrapper top leaves ``sounding_correlator`` at five units, and the
        column test and the reset check instantiate it by name, so both pass
@@ -386,12 +387,13 @@ covering test does not exist yet, the row says so.
        defaulting to 6. Each test takes its top from the tree's
        ``design.json``, and the column test reads ID 0x5C0D_0602 in every
        copy.
-     - planned: the column test and the reset check on the derivative,
-       each seen to fail once on a five-unit top
+     - the column test and the reset check on the derivative (run 024's
+       project checks), each seen to fail once on a five-unit copy of the
+       derivative's tree (run record 024)
    * - D5
      - CI places release 1.2, whose layout must not change, and never the
        derivative.
      - medium
      - CI's flow through global placement, and the floorplan and spare
        checks with their planted faults, move to the derivative.
-     - planned: CI on each landing
+     - CI on each landing (``make u6-ci-flow``)

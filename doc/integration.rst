@@ -890,17 +890,16 @@ Outline
 ~~~~~~~
 
 The outline is derived from the derivative's trial synthesis by the rule that
-the block's was frozen by (design plan, Derivative with six MAC units). It is a
-trial outline until the derivative's RTL freeze, so the chip variant's
-floorplan should take the pitch from the frozen outline, which will replace
-the figures below.
+the block's was frozen by (design plan, Derivative with six MAC units), and
+was frozen with the derivative's RTL after its first full pass. The chip
+variant's column takes its pitch, 274.320 um, from it.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - block
-     - derivative (trial)
+     - derivative
    * - bounding box
      - 163.728 x 268.920 um
      - 166.968 x 274.320 um
@@ -930,16 +929,16 @@ file.
 The supply stripes keep the block's pitch (10.8 um) and offsets from the west
 edge (the first VSS stripe at 2.808 um and the first VDD stripe at 3.704 um),
 so the chip's M8 straps cross them as they cross the block's. The static drop
-limit stays 2%. One copy is estimated at about 43 mW at TT, about 172 mW for
-four, and 21 mW of a copy are the memory estimates (three 2048 x 39 RAMs at
-4 mW and six register files at 1.5 mW). The measured figure will come from
-the derivative's first full pass.
+limit stays 2%. One copy takes 42.7 mW at TT on the workload run (run 024),
+about 171 mW for four, and 21.1 mW of a copy are the memory estimates (three
+2048 x 39 RAMs at 4 mW and six register files at 1.5 mW). Its own static drop
+at the strap crossings is 1.55%.
 
 Views
 ~~~~~
 
 The derivative's LEF, its Liberty models at SS, TT and FF and its pin order
-will be committed under ``views/u6`` from its first full pass. Its sign-off
+are committed under ``views/u6`` from its first full pass (run 024). Its sign-off
 configuration holds each to the one just built (``[[rebuilt]]``), as the
 block's does. The GDS, netlist, SPEF and SDC are taken from
 ``build/u6/flow/views``.
@@ -982,8 +981,8 @@ the block can be run for the derivative with the prefix ``u6-``.
 
 Sign-off treats the derivative as its own level, ``sounding_correlator_u6``
 (``signoff/sounding_correlator_u6.toml``), with its own locked limits. The
-block's detailed routing peaked at 26.9 GB at eight threads (run 008), so
-``make signoff`` is to run the derivative after the block's two levels and not
-beside them. The flat column timing and the column layout check are made on
+block's detailed routing peaked at 26.9 GB at eight threads (run 008) and the
+derivative's at 28.0 GB (run 024), so ``make signoff`` runs the derivative
+after the block's two levels and not beside them. The flat column timing and the column layout check are made on
 four copies of the derivative (``make u6-column-timing`` and ``make
 u6-check-column-layout``).

@@ -1046,7 +1046,7 @@ nine macros fill to 53%.
      - 53%
      - 0.5300
 
-This is a trial outline until the derivative's RTL freeze.
+The outline was frozen with the derivative's RTL (RTL freeze below).
 
 Floorplan
 ~~~~~~~~~
@@ -1111,10 +1111,10 @@ Risks
      - The grid keeps release 1.2's pitch and offsets.
    * - detailed routing memory
      - the machine's 48 GB, without swap
-     - The block peaked at 26.9 GB at eight threads (run 008), so both flows
-       side by side would need about 54 GB. ``make signoff`` is to run the
-       derivative after the block's two levels and record each stage's peak
-       memory.
+     - The block peaked at 26.9 GB at eight threads (run 008) and the
+       derivative at 28.0 GB (run 024), so both flows side by side would need
+       about 55 GB. ``make signoff`` runs the derivative after the block's two
+       levels and records each stage's peak memory.
 
 RTL freeze
 ~~~~~~~~~~
@@ -1127,10 +1127,29 @@ The derivative's RTL freezes on its first full pass when three figures hold:
 * insertion at SS within 350 ps at global route
 * skew at the registers within 45 ps at SS at global route
 
-We ask for the setup margin at placement because the block never gained more
-than a few picoseconds after it (run 015 placed at +10.4 ps and signed off at
-+14.4 ps), so a freeze at -47 ps of placed setup could not reach +10 ps. The
-frozen outline then goes into this plan and the README, and its die area into
-the derivative's limits.
+We ask for the setup margin at placement because a class that is short there
+is costly to mend later. The block's own runs do not settle how much placement
+understates the result: run 015 placed at +10.4 ps and signed off at +14.4 ps,
+while release 1.2, with the placement estimate matched to extraction, placed
+at +1.1 ps and signed off at +15.2 ps.
 
-.. figure pending: placed setup at SS, insertion and skew at global route of the derivative's first full pass
+The derivative's RTL froze with its first full pass (runs 023 and 024):
+
+* Placed setup at SS was +4.2 ps, within 5% of the period. Two classes were
+  under 10 ps. The ``result_out_valid`` output (+4.2 ps) is two gates after
+  ``out_count`` and then wire to the south pin band under the 423 ps output
+  budget. The master slot pointer into the results chain's data (+8.4 ps)
+  runs 23 levels through the slot-full flags, the scheduler and the readout.
+  Neither can be shortened in the RTL without changing the ports' timing, and
+  both read over 35 ps with the final parasitics.
+* At global route, insertion at SS was 335.1 ps and skew at the registers
+  40.3 ps.
+
+The first full pass signed off with setup +16.4 ps at SS and hold +15.4 ps at
+FF, 42.7 mW at TT on the workload run and 10,544 um2 of cells (run 024).
+
+The frozen outline is the trial outline above: a die of 166.968 x 274.320 um
+(45,802.7 um2), the core inset by 1.08 um, the notch from x = 100.170 um to
+the east edge and from the south edge to y = 96.120 um, and an L of
+39,382.0 um2 at 53.0% starting utilization. Its die area becomes a goal of the
+derivative's limits.

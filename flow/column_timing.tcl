@@ -6,7 +6,12 @@ set spef $::env(COLUMN_SPEF)
 set out $::env(COLUMN_OUT)
 set reports $::env(COLUMN_REPORTS)
 set fault [expr {[info exists ::env(COLUMN_FAULT)] ? $::env(COLUMN_FAULT) : ""}]
-set top sounding_correlator
+# the block's or a derivative's top, as the flow settings name it (make exports TOP)
+if {![info exists ::env(TOP)] || $::env(TOP) eq ""} {
+  puts "CHECK FAIL: no TOP in the environment"
+  exit 1
+}
+set top $::env(TOP)
 set copies {0 1 2 3}
 set pairs_per_abutment 94
 

@@ -1,9 +1,11 @@
 # The derivative sounding_correlator_u6: release 1.2's sources, then eco/rev2.patch as it stands,
 # then the derivative's own changes (derivative/u6/*.patch, in order), in build/u6/tree; its flow
 # in build/u6/flow with flow/u6/config.mk. make u6-tree, then make u6-STAGE for any flow target
-# (u6-synth, u6-floorplan, u6-gplace, ... u6-gds, u6-views, u6-picture).
+# (u6-synth, u6-floorplan, u6-gplace, ... u6-gds, u6-picture, u6-macro-views, u6-early on the placed
+# database, u6-ci-flow, u6-memory-report). U6=<folder> moves the tree and flow for a trial; the
+# sign-off configuration reads build/u6 alone.
 
-U6 = build/u6
+U6 ?= build/u6
 U6_TREE = $(U6)/tree
 U6_FLOW = $(U6)/flow
 U6_CONFIG = flow/u6/config.mk
@@ -82,3 +84,27 @@ $(U6)/design.json: $(U6)/keys/tree
 u6_make = $(MAKE) B=$(U6_FLOW) FLOW_CONFIG=$(U6_CONFIG) RTL_FILES="$$(LC_ALL=C ls $(U6_TREE)/rtl/*.sv | tr '\n' ' ')"
 u6-%: $(U6)/design.json
 	$(u6_make) $*
+
+# Views, named for the run that makes them: U6_VIEWS_RUN, or VIEWS_RUN given to make, else the run
+# that the committed views under views/u6 name.
+U6_VIEWS_RUN ?= $(if $(filter command line,$(origin VIEWS_RUN)),$(VIEWS_RUN),$(shell \
+  sed -n '1s/.* run \([0-9][0-9]*\)$$/\1/p' views/u6/pin_order.tsv 2>/dev/null))
+
+.PHONY: u6-views u6-signoff u6-signoff-run u6-project-checks
+u6-views: $(U6)/design.json
+	@test -n "$(U6_VIEWS_RUN)" || { echo "u6-views: U6_VIEWS_RUN must name the run that the derivative's views come from"; exit 1; }
+	$(u6_make) gds views VIEWS_RUN=$(U6_VIEWS_RUN)
+
+u6-signoff: u6-signoff-run u6-project-checks
+	@$(call signoff_verdicts,$(U6_SIGNOFF_LOG):$(U6_CHECKS_LOG))
+
+u6-signoff-run: u6-views
+	$(u6_make) macro-views
+	@mkdir -p $(U6_FLOW)/logs
+	-signoff run signoff/sounding_correlator_u6.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(U6_SIGNOFF_LOG)
+
+# Every stage is in the derivative's folder, so the clock faults go on its clock tree stage.
+u6-project-checks: u6-views
+	@mkdir -p $(U6_FLOW)/logs
+	-NUM_THREADS=$(NUM_THREADS) FLOW_CONFIG=$(U6_CONFIG) CHECK_RTL=$(U6_TREE)/rtl COMMITTED_VIEWS=views/u6 FINAL_ONLY=0 \
+	  CHECK_LEVEL=sounding_correlator_u6 scripts/project_checks.sh $(U6_FLOW) 2>&1 | tee $(U6_CHECKS_LOG)

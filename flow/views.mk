@@ -28,16 +28,16 @@ $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).sdc:
 
 $(VIEWS)/pin_order.tsv: floorplan/pin_order.tsv
 	@mkdir -p $(@D)
-	echo "# sounding_correlator pin order, copied from floorplan/pin_order.tsv by make views for run $(VIEWS_RUN)" > $@
+	echo "# $(TOP) pin order, copied from floorplan/pin_order.tsv by make views for run $(VIEWS_RUN)" > $@
 	cat $< >> $@
 
 # The abstract is written next to its target and moved in only once the pin check passes.
 $(VIEWS)/$(TOP).lef: $(B)/9_final.odb scripts/write_lef.py scripts/check_lef_pins.py
 	@mkdir -p $(@D) $(B)/logs
 	$(ODB_PYTHON) -log $(B)/logs/views_lef.log scripts/write_lef.py $< $@.body
-	echo "# sounding_correlator LEF abstract, written by scripts/write_lef.py (make views) from the final database of run $(VIEWS_RUN)" > $@.new
+	echo "# $(TOP) LEF abstract, written by scripts/write_lef.py (make views) from the final database of run $(VIEWS_RUN)" > $@.new
 	cat $@.body >> $@.new
-	python3 scripts/check_lef_pins.py $@.new > $(B)/logs/views_lef_pins.log || (cat $(B)/logs/views_lef_pins.log; exit 1)
+	python3 scripts/check_lef_pins.py $@.new --macro $(TOP) > $(B)/logs/views_lef_pins.log || (cat $(B)/logs/views_lef_pins.log; exit 1)
 	rm $@.body
 	mv $@.new $@
 
@@ -47,7 +47,7 @@ $(VIEWS)/$(TOP)_%.lib: $(B)/9_final.odb $(B)/9_final.spef flow/views_model.tcl f
 	@mkdir -p $(@D) $(B)/logs
 	FLOW_CORNERS=$* VIEWS_CORNER=$* VIEWS_SDC=constraints/views.sdc VIEWS_ODB=$< VIEWS_SPEF=$(B)/9_final.spef VIEWS_LIB=$@.body \
 	  $(OPENROAD) -log $(B)/logs/views_model_$*.log flow/views_model.tcl
-	echo "/* sounding_correlator Liberty model at $*, written by flow/views_model.tcl (make views) from the final database of run $(VIEWS_RUN) */" > $@.new
+	echo "/* $(TOP) Liberty model at $*, written by flow/views_model.tcl (make views) from the final database of run $(VIEWS_RUN) */" > $@.new
 	cat $@.body >> $@.new
 	rm $@.body
 	mv $@.new $@
@@ -62,14 +62,14 @@ VIEW_ARCS = $(foreach corner,$(VIEW_CORNERS),$(B)/reports/views_arcs_$(corner).t
 VIEW_PAIRS = $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS)/$(TOP)_$(corner).lib,$(B)/reports/views_arcs_$(corner).tsv)
 
 check-views: $(VIEW_LIBS) $(VIEW_ARCS)
-	python3 scripts/check_views.py $(VIEW_PAIRS)
+	python3 scripts/check_views.py $(VIEW_PAIRS) --cell $(TOP)
 
 # The committed models against the block's own arcs, as for the built ones. Revision 2 is held
 # to its own: make check-committed-views B=build/rev2/flow COMMITTED_VIEWS=views/rev2
 COMMITTED_VIEWS ?= views
 COMMITTED_PAIRS = $(foreach corner,$(VIEW_CORNERS),$(corner)=$(COMMITTED_VIEWS)/$(TOP)_$(corner).lib,$(B)/reports/views_arcs_$(corner).tsv)
 check-committed-views: $(VIEW_ARCS)
-	python3 scripts/check_views.py $(COMMITTED_PAIRS)
+	python3 scripts/check_views.py $(COMMITTED_PAIRS) --cell $(TOP)
 
 # Two fast models made the wrong way: in a session with the slow corner loaded too, and from
 # the functional constraints with their port drivers.
@@ -86,11 +86,11 @@ VIEW_BAD_MODELS = two_corners port_drivers
 check-views-faults: $(VIEW_LIBS) $(VIEW_ARCS) $(foreach model,$(VIEW_BAD_MODELS),$(B)/reports/views_fault_$(model).lib)
 	@mkdir -p $(B)/logs
 	@for fault in $(VIEW_FAULTS); do \
-	  if python3 scripts/check_views.py $(VIEW_PAIRS) --damage $$fault > $(B)/logs/views_fault_$$fault.log 2>&1; \
+	  if python3 scripts/check_views.py $(VIEW_PAIRS) --cell $(TOP) --damage $$fault > $(B)/logs/views_fault_$$fault.log 2>&1; \
 	  then echo "fault $$fault: not caught"; exit 1; else echo "fault $$fault: caught"; fi; \
 	done
 	@for model in $(VIEW_BAD_MODELS); do \
-	  if python3 scripts/check_views.py ff=$(B)/reports/views_fault_$$model.lib,$(B)/reports/views_arcs_ff.tsv \
+	  if python3 scripts/check_views.py ff=$(B)/reports/views_fault_$$model.lib,$(B)/reports/views_arcs_ff.tsv --cell $(TOP) \
 	      > $(B)/logs/views_fault_$$model.txt 2>&1; \
 	  then echo "fault $$model: not caught"; exit 1; else echo "fault $$model: caught"; fi; \
 	done
@@ -101,11 +101,11 @@ check-views-faults: $(VIEW_LIBS) $(VIEW_ARCS) $(foreach model,$(VIEW_BAD_MODELS)
 # The pin check on the abstract, then each of its planted faults must fail on it.
 LEF_FAULTS = twin east notch_pin notch_obstruction missing
 check-lef: $(VIEWS)/$(TOP).lef
-	python3 scripts/check_lef_pins.py $<
+	python3 scripts/check_lef_pins.py $< --macro $(TOP)
 	VIEWS_LEF=$< $(OPENROAD) flow/views_lef_read.tcl
 	@mkdir -p $(B)/logs
 	@for fault in $(LEF_FAULTS); do \
-	  if python3 scripts/check_lef_pins.py $< --damage $$fault > $(B)/logs/lef_fault_$$fault.log 2>&1; \
+	  if python3 scripts/check_lef_pins.py $< --macro $(TOP) --damage $$fault > $(B)/logs/lef_fault_$$fault.log 2>&1; \
 	  then echo "fault $$fault: not caught"; exit 1; else echo "fault $$fault: caught"; fi; \
 	done
 

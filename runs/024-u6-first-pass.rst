@@ -128,6 +128,35 @@ Static drop at the chip's strap crossings (``signoff/power_sources_u6.toml``, 93
 points): 1.553%, 10.87 mV, within the 2% limit. ``runs/024-9_final.png`` is the final layout and
 ``runs/024-units.png`` its cells by unit.
 
+Bench and project tests of the derivative
+-----------------------------------------
+
+The derivative's bench is revision 2's with three lines changed by ``derivative/u6/03-bench.patch``:
+the header comment and the DUT's module name in ``tb/sounding_correlator_tb.sv`` (lines 3 and 45,
+``sounding_correlator`` to ``sounding_correlator_u6``) and ``ID_VALUE`` in
+``tb/sounding_correlator_tb_ring.svh`` (line 10, 0x5C0D_0502 to 0x5C0D_0602). No other bench line
+depends on the number of units: the capacity run's rate (96 subcarriers in 136 cycles) comes from
+the vectors that the tree's model makes, and the bench holds no split schedule or bank depth. The
+bench keeps its 12 runs; all pass in 28 s with 750 M/s.
+
+The column test, the reset check and the scan test now take their top from the tree's
+``design.json`` and the expected ID from the model that it names; the column test reads the ID
+of each of the four copies (it read none before), and the reset check reads the top's ID. On a
+copy of the derivative's tree with ``MAC_UNITS`` defaulting to 5:
+
+- ``tests/column/run.sh --rtl`` on it: COLUMN FAIL, ``ID of copy N is 5c0d0502, expected
+  5c0d0602`` for each copy; every packet still matched, so only the ID check caught it;
+- ``tests/reset_xcheck/run.sh --rtl`` on it: FAIL, ``id reads 5c0d0502, the model's ID is
+  5c0d0602``;
+- on release 1.2 and revision 2 both tests pass as before, reading 5c0d0501 and 5c0d0502.
+
+Icarus cannot compile the pointer copies' packed array in ``operand_buffer.sv``, so the reset
+check simulates a copy of that one file with the slots and copies unpacked (the same logic);
+release 1.2 and revision 2 are untouched by it. The three planted faults of the derivative's
+configuration (the top back to five units; one pointer copy that never turns; one that turns on
+an accepted group) each fail the bench (``faults`` 3 of 3); with the RTL assertion removed in a
+scratch copy, each pointer fault still failed 9 of 12 runs on packet data.
+
 Memory and time
 ---------------
 

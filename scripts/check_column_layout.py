@@ -1,6 +1,6 @@
 """Four copies of the block stamped in a column: abutment pins, supply stripes, notches and the kit's DRC deck.
 
-python3 scripts/check_column_layout.py GDS --lef LEF --pin-order TSV --notes RST --lyt LYT --deck LYDRC
+python3 scripts/check_column_layout.py GDS --top CELL --lef LEF --pin-order TSV --notes RST --lyt LYT --deck LYDRC
   --macro-lefs "LEF ..." --out DIR [--threads 4] [--skip-drc] [--damage pin_moved|stripe_shifted]
 """
 import argparse
@@ -26,7 +26,7 @@ parser.add_argument("--lyt", required=True, help="platform technology, for its L
 parser.add_argument("--deck", required=True, help="the kit's KLayout DRC deck")
 parser.add_argument("--macro-lefs", default="", help="LEFs of the black-box cells, for their footprints")
 parser.add_argument("--out", required=True)
-parser.add_argument("--top", default="sounding_correlator")
+parser.add_argument("--top", required=True, help="the block's cell in the GDS and MACRO in the LEF")
 parser.add_argument("--copies", type=int, default=4)
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--drc-timeout", type=float, default=1800, help="seconds for each DRC window")

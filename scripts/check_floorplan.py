@@ -7,6 +7,7 @@ a strip turned round, a missing chain link, a stray plain flop, an outline shift
 so that each check can be seen to fail.
 """
 import argparse
+import os
 import pathlib
 import re
 
@@ -47,15 +48,32 @@ def overlaps(a, b):
     return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
 
 
-config = pathlib.Path("flow/config.mk").read_text()
+def read_config(path, settings):
+    """Assignments of a flow configuration and of the files it includes, the last one winning."""
+    for line in pathlib.Path(path).read_text().splitlines():
+        found = re.match(r"^(?:export\s+)?(\w+)\s*:?=\s*(.*?)\s*$", line)
+        if found:
+            settings[found.group(1)] = found.group(2)
+            continue
+        found = re.match(r"^include\s+(.+?)\s*$", line)
+        if found:
+            names = re.sub(r"\$\((\w+)\)", lambda variable: settings.get(variable.group(1), ""), found.group(1))
+            for name in names.split():
+                read_config(name, settings)
+    return settings
+
+
+# The Makefile exports FLOW_CONFIG; the block's own settings are the default.
+config_file = os.environ.get("FLOW_CONFIG") or "flow/config.mk"
+config = read_config(config_file, {})
 
 
 def frozen(name):
-    """One of the outline's fixed numbers in flow/config.mk, in database units; missing is a failure."""
-    found = re.search(rf"^export {name} := ([0-9.]+)\s*$", config, re.MULTILINE)
+    """One of the outline's fixed numbers in the flow configuration, in database units; missing is a failure."""
+    found = re.fullmatch(r"[0-9.]+", config.get(name, ""))
     if not found:
-        raise SystemExit(f"check_floorplan: {name} not found in flow/config.mk")
-    return round(float(found.group(1)) * scale)
+        raise SystemExit(f"check_floorplan: {name} not found in {config_file} or the files it includes")
+    return round(float(found.group(0)) * scale)
 
 
 if args.damage == "outline_shift":
@@ -105,7 +123,7 @@ macro_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight
 print(f"outline {um(width):.3f} x {um(height):.3f} um, notch {um(notch.dx()):.3f} x {um(notch.dy()):.3f} um, "
       f"L {l_area:.1f} um2, cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
       f"utilization {(cell_area + macro_area) / l_area:.3f}")
-# the frozen outline: die, core inset and notch corner as flow/config.mk fixes them
+# the frozen outline: die, core inset and notch corner as the flow configuration fixes them
 inset = frozen("CORE_INSET_UM")
 core = block.getCoreArea()
 check(die.xMin() == 0 and die.yMin() == 0 and width == frozen("DIE_WIDTH_UM") and height == frozen("DIE_HEIGHT_UM"),
@@ -192,7 +210,7 @@ for name in ("core_clk", "ring_clk"):
         check(abs(centre[name][1] - height / 2) < 0.05 * height, f"{name} at mid-height of the west edge")
 
 # routing layers: signals and supplies on M1 to M7
-check(re.search(r"MAX_ROUTING_LAYER := M7\b", config) is not None, "flow routes signals on M1 to M7")
+check(config.get("MAX_ROUTING_LAYER") == "M7", "flow routes signals on M1 to M7")
 top_layers = {box.getTechLayer().getName() for bterm in block.getBTerms() for bpin in bterm.getBPins()
               for box in bpin.getBoxes()}
 check(top_layers <= {"M4", "M5", "M6", "M7"}, f"pins on M7 or below ({sorted(top_layers)})")

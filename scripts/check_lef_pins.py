@@ -1,4 +1,4 @@
-"""North and south pin twins and the empty notch, from the LEF abstract of sounding_correlator."""
+"""North and south pin twins and the empty notch, from the LEF abstract of the block or a derivative."""
 import argparse
 import sys
 from decimal import Decimal
@@ -7,7 +7,7 @@ WEST_SHARE = Decimal("0.6")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("lef")
-parser.add_argument("--macro", default="sounding_correlator")
+parser.add_argument("--macro", help="the abstract's MACRO (default: the only one in the file)")
 parser.add_argument("--damage", choices=["twin", "east", "notch_pin", "notch_obstruction", "missing"])
 args = parser.parse_args()
 
@@ -209,6 +209,11 @@ except (LefError, OSError, ArithmeticError, ValueError, IndexError) as error:
     print(f"FAIL cannot read {args.lef}: {error}")
     sys.exit(1)
 
+if args.macro is None:
+    if len(macros) != 1:
+        print(f"FAIL {len(macros)} macros in {args.lef}: name the abstract with --macro")
+        sys.exit(1)
+    args.macro = next(iter(macros))
 if args.macro not in macros:
     print(f"FAIL no MACRO {args.macro} in {args.lef}")
     sys.exit(1)

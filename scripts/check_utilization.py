@@ -1,4 +1,4 @@
-"""Hold the placed area of sounding_correlator over its L to the planned 53%.
+"""Hold the placed area over the L to the planned utilization (UTILIZATION of the flow settings).
 
 openroad -python scripts/check_utilization.py DB [--damage NAME]
 
@@ -6,11 +6,16 @@ openroad -python scripts/check_utilization.py DB [--damage NAME]
 tall), so that the check can be seen to fail.
 """
 import argparse
+import os
 
 import odb
 from openroad import Design, Tech
 
-PLANNED = 0.53
+# The Makefile exports the flow settings, the block's or a derivative's.
+if not os.environ.get("UTILIZATION"):
+    print("FAIL no UTILIZATION in the environment: run the check through make (make check-utilization)")
+    raise SystemExit(1)
+PLANNED = float(os.environ["UTILIZATION"])
 # The outline is rounded up from the synthesized area, so the floorplan starts a little under
 # 53%. Scan flops, taps, port buffers, repair and the clock tree only add to it later.
 LOWEST = PLANNED - 0.01

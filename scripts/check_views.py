@@ -1,4 +1,4 @@
-"""Hold the Liberty views of sounding_correlator to the block's own timing, corner by corner.
+"""Hold the Liberty views of a block to its own timing, corner by corner.
 
 python3 scripts/check_views.py ss=LIB,ARCS tt=LIB,ARCS ff=LIB,ARCS [--damage ARC]
 
@@ -17,7 +17,7 @@ DAMAGE_PS = 10.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("corners", nargs="+", metavar="CORNER=LIB,ARCS")
-parser.add_argument("--cell", default="sounding_correlator")
+parser.add_argument("--cell", help="the view's cell (default: the only one in each library)")
 parser.add_argument("--damage", choices=["setup", "hold", "clock_to_output"])
 args = parser.parse_args()
 
@@ -105,9 +105,11 @@ def view_arcs(library):
     """{(port, arc, clock, clock_edge, port_edge): (capacitance, axis, values)} of the cell."""
     templates = {group["name"]: numbers(group["attributes"]["index_1"].strip("()"))
                  for group in library["groups"] if group["kind"] == "lu_table_template"}
-    cells = [group for group in library["groups"] if group["kind"] == "cell" and group["name"] == args.cell]
+    cells = [group for group in library["groups"] if group["kind"] == "cell"]
+    if args.cell is not None:
+        cells = [group for group in cells if group["name"] == args.cell]
     if len(cells) != 1:
-        raise LibertyError(f"no cell {args.cell}")
+        raise LibertyError(f"no cell {args.cell}" if args.cell else f"{len(cells)} cells, so name one with --cell")
     arcs = {}
     buses = [group for group in cells[0]["groups"] if group["kind"] == "bus"]
     pins = [group for group in cells[0]["groups"] + sum((bus["groups"] for bus in buses), []) if group["kind"] == "pin"]

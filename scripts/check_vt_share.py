@@ -31,7 +31,8 @@ if args.damage == "slvt":
     moved = 0
     for index, inst in enumerate(block.getInsts()):
         name = inst.getMaster().getName()
-        if index % 3 or not name.endswith("_ASAP7_75t_L") or physical_only.match(name):
+        # Spare cells are dont_touch, and OpenDB aborts on a swap of one.
+        if index % 3 or not name.endswith("_ASAP7_75t_L") or physical_only.match(name) or inst.isDoNotTouch():
             continue
         twin = db.findMaster(name[:-len("_L")] + "_SL")
         if twin is not None and inst.swapMaster(twin):

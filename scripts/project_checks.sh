@@ -6,6 +6,8 @@
 # For another build folder, such as revision 2's:
 #   CHECK_RTL=build/rev2/tree/rtl COMMITTED_VIEWS=views/rev2 SPARES_USED=build/rev2/eco/used_spares.txt \
 #   SPARES_REFERENCE=<database the ECO started from> scripts/project_checks.sh build/rev2/flow
+# or the derivative's, with every stage in its folder:
+#   CHECK_RTL=build/u6/tree/rtl COMMITTED_VIEWS=views/u6 FINAL_ONLY=0 scripts/project_checks.sh build/u6/flow
 set -u
 cd "$(dirname "$0")/.."
 
@@ -13,7 +15,28 @@ threads=${NUM_THREADS:-8}
 build=${1:-${BUILD:-build/flow}}
 build=${build%/}
 rtl=${CHECK_RTL:-}
+rtl=${rtl%/}
 committed=${COMMITTED_VIEWS:-views}
+
+# Flow settings: those that the tree's design.json names, else FLOW_CONFIG, else the block's. A
+# FLOW_CONFIG that disagrees with the tree stops the checks, because make exports its own to every
+# recipe and a caller's make may hold the block's.
+flow_config=${FLOW_CONFIG:-flow/config.mk}
+tree_design=""
+[ -z "$rtl" ] || tree_design=$(dirname "$rtl")/design.json
+if [ -n "$tree_design" ] && [ -f "$tree_design" ]; then
+  named=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["flow"]["config"])' "$tree_design") || {
+    echo "project checks: no flow settings named in $tree_design"
+    exit 1
+  }
+  if [ -n "${FLOW_CONFIG:-}" ] && [ "$FLOW_CONFIG" != "$named" ]; then
+    echo "project checks: FLOW_CONFIG is $FLOW_CONFIG, but $tree_design names $named"
+    exit 1
+  fi
+  flow_config=$named
+fi
+[ -f "$flow_config" ] || { echo "project checks: no flow settings $flow_config"; exit 1; }
+export FLOW_CONFIG=$flow_config
 used=${SPARES_USED:-}
 reference=${SPARES_REFERENCE:-}
 log=$build/logs/project_checks
@@ -35,17 +58,30 @@ if [ "$final_only" = 1 ]; then
   done
   clock_fault_stage=9_final
 fi
+# Make gets the tree's RTL exactly as make u6-STAGE gives it, so that no stage key changes.
+make_settings=(B="$build" FLOW_CONFIG="$flow_config")
+if [ -n "$rtl" ]; then
+  rtl_files=$(LC_ALL=C ls "$rtl"/*.sv | tr '\n' ' ')
+  [ -n "$rtl_files" ] || { echo "project checks: no RTL in $rtl"; exit 1; }
+  make_settings+=(RTL_FILES="$rtl_files")
+fi
 run_make() {
-  make -s "${guards[@]}" B="$build" "$@"
+  make -s "${guards[@]}" "${make_settings[@]}" "$@"
 }
 
 spare_arguments=()
 [ -z "$used" ] || spare_arguments=(SPARES_USED="$used" SPARES_REFERENCE="$reference")
 echo "build folder $build (final products only: $final_only), RTL ${rtl:-rtl}, committed views $committed," \
-  "used spares ${used:-none}"
+  "used spares ${used:-none}, flow settings $flow_config"
 
+# Scratch files of another build folder stay inside it.
+scratch=build/checks
+[ "$build" = build/flow ] || scratch=$build/checks
+
+# A row keyed checks:LEVEL:NAME holds for one sign-off level (CHECK_LEVEL), one keyed NAME for all.
+level=${CHECK_LEVEL:-sounding_correlator}
 pending_key() {
-  [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
+  [ -f signoff/pending ] && grep -q -e "^$1[[:space:]]" -e "^checks:$level:$1[[:space:]]" signoff/pending
 }
 
 check() {
@@ -64,8 +100,8 @@ check() {
 }
 
 check vt_share openroad -exit -no_init -threads 2 -python scripts/check_vt_share.py "$build/9_final.odb"
-check broadcast python3 scripts/check_broadcast.py "$build/9_final.odb"
-check scan_shift tests/scan/run.sh 9_final --build "$build"
+check broadcast python3 scripts/check_broadcast.py "$build/9_final.odb" --build "$scratch/broadcast"
+check scan_shift tests/scan/run.sh 9_final --build "$build" ${rtl:+--rtl "$rtl"}
 if [ -n "$rtl" ]; then
   check column tests/column/run.sh --rtl "$rtl" --out "$build/checks/column"
   check reset_xcheck tests/reset_xcheck/run.sh --rtl "$rtl" --out "$build/checks/reset_xcheck"
@@ -79,6 +115,7 @@ check utilization run_make check-utilization
 check utilization_faults run_make check-utilization-faults
 check lef_pins run_make check-lef
 check clock_insertion run_make clock-report STAGE=9_final
+check clock_skew run_make check-clock-skew STAGE=9_final
 check clock_branches run_make clock-branches STAGE=9_final
 check clock_branches_faults run_make check-clock-branches-faults CLOCK_FAULT_STAGE=$clock_fault_stage
 check views run_make check-views

@@ -68,6 +68,61 @@ the worst paths, the slack spread of the ECO and the pictures, and release
 | timing broadcast, north pin to south pin, 3 cycles | 3 flops on every bit, and 3 cycles in every copy | 022, broadcast check, column test | yes |
 | scan: eight chains, shift through every chain | shift passes on 9_final | 022, `tests/scan/run.sh 9_final` | yes |
 
+## Derivative sounding_correlator_u6 (in progress)
+
+`sounding_correlator_u6` is the full-rate derivative for a chip variant that
+stamps four copies in a column: the block with six MAC units and six register
+files (nine SRAM macros), one group every 22.67 core cycles, 750 M
+subcarriers/s, and revision 2 of the function with ID 0x5C0D_0602. Ports,
+pins and their order, clocks, modes, budgets, packets, the ring and the timing
+broadcast are the block's. It is a level of its own with its own locked
+limits (`signoff/sounding_correlator_u6.limits.toml`) and configuration
+(`signoff/sounding_correlator_u6.toml`). Its sources are release 1.2's tree
+with `eco/rev2.patch` and the patches in `derivative/u6` applied in
+`build/u6/tree` (`make u6-tree`): the top renamed with six units, eight copies
+of the operand buffer's slot pointer, and the bench's DUT name and ID. Its
+flow runs in `build/u6/flow` with `flow/u6/config.mk`; every flow target of
+the block runs for it as `make u6-TARGET`. The design plan (Derivative with
+six MAC units), the interface and the integration notes describe it.
+
+First full pass, run 024 (`runs/024-u6-first-pass.rst`; trial synthesis,
+outline, placement and global route in run 023, `runs/023-u6-trial.rst`),
+built stage by stage in the project's folder from the flow inputs of commit
+4a332a4, views committed from it: SIGNOFF PASS on `sounding_correlator_u6`
+with every check (30 passed, `rebuilt` 5 of 5, `faults` 3 of 3, on the
+`--record` run that wrote its rows of `runs/signoff.csv`).
+
+| figure | derivative, run 024 | limit or goal |
+|---|---|---|
+| setup at SS, func / shift | +16.4 / +708.0 ps | at least 10 ps |
+| hold at FF / SS | +15.4 / +40.7 ps | at least 10 ps at FF |
+| throughput, bench capacity run | 750 M/s | at least 750 M/s |
+| power at TT, workload run | 42.71 mW (21.11 mW of it SRAM estimates) | none yet |
+| cell area | 10,544.0 um2 | none yet |
+| placed and synthesized cells | 82,184 and 74,802 | about 82,000 planned |
+| die | 166.968 x 274.320 um, 45,802.7 um2; L of 39,382.0 um2 at 53.0% | frozen with the RTL, none yet |
+| clock insertion at SS / TT / FF | 326.1 / 256.0 / 219.5 ps | at most 350 ps |
+| skew at the registers at SS (project) | 45.1 ps (sign-off's skew figure 43.4 ps) | at most 45 ps |
+| static IR drop | 1.553% (10.87 mV) | at most 2% |
+| router markers, DRC | 0, 0 | 0 |
+| lines, branches, mutants | 100%, 99.4%, 29 of 30 (survivor 26 as in the block) | 90%, 90% |
+| detailed route peak memory | 28.0 GB at 8 threads | 48 GB machine |
+
+The RTL is frozen by the plan's rule (placed setup +4.2 ps at SS, within 5%
+of the period, with its two classes and their causes named in run 024;
+insertion 335.1 ps and skew 40.3 ps at global route in run 023), and so is the
+outline above. The derivative's limits have no outline, power or area goal
+yet; they are to be added from these figures.
+
+How to build it: `make u6-tree`, `make u6-gds` (synthesis to GDS, about 60
+minutes at 8 threads), `make u6-views VIEWS_RUN=N`, `make u6-signoff` (sign-off
+run and project checks). `make signoff` signs off release 1.2, revision 2 and
+then the derivative, one after another.
+
+Open items of the derivative:
+
+- U6_OPEN_ITEMS
+
 ## Release 1.3
 
 Release 1.3 carries revision 2 of the function, made as a metal-only ECO on

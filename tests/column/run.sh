@@ -36,14 +36,7 @@ fi
 # Top, design files and expected ID from design.json and the model it names, whose path is
 # relative to the design.json, so that a tree is checked against its own ID.
 [ -f "$list" ] || { echo "COLUMN FAIL (no $list)"; exit 1; }
-design=$(python3 -c '
-import importlib.util, json, os, sys
-design = json.load(open(sys.argv[1]))
-spec = importlib.util.spec_from_file_location("sounding_model", os.path.join(os.path.dirname(sys.argv[1]), design["model"]))
-model = importlib.util.module_from_spec(spec)
-spec.loader.exec_module(model)
-print(design["top"], f"{model.ID_VALUE:08x}", *design["files"])
-' "$list") || { echo "COLUMN FAIL (no top, model ID or file list from $list)"; exit 1; }
+design=$(python3 tests/design_top.py "$list") || { echo "COLUMN FAIL (no top, model ID or file list from $list)"; exit 1; }
 read -r top expected_id design_files <<< "$design"
 if [ -n "$rtl" ]; then
   design_files=$(for file in $design_files; do printf "%s " "${file/#rtl\//$rtl/}"; done)

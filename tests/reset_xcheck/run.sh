@@ -41,14 +41,7 @@ command -v iverilog >/dev/null || fail "iverilog not found"
 # the top must read out.
 list=design.json
 [ -n "$rtl" ] && [ -f "$(dirname "$rtl")/design.json" ] && list=$(dirname "$rtl")/design.json
-design=$(python3 -c '
-import importlib.util, json, os, sys
-design = json.load(open(sys.argv[1]))
-spec = importlib.util.spec_from_file_location("sounding_model", os.path.join(os.path.dirname(sys.argv[1]), design["model"]))
-model = importlib.util.module_from_spec(spec)
-spec.loader.exec_module(model)
-print(design["top"], f"{model.ID_VALUE:08x}", *design["files"])
-' "$list") || fail "no top, model ID or design file list from $list"
+design=$(python3 tests/design_top.py "$list") || fail "no top, model ID or design file list from $list"
 read -r top expected_id design_files <<< "$design"
 source_dir=rtl
 if [ -n "$rtl" ]; then

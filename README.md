@@ -121,7 +121,35 @@ then the derivative, one after another.
 
 Open items of the derivative:
 
-- U6_OPEN_ITEMS
+- The derivative's skew at the registers reads 45.1 ps at SS after routing,
+  0.1 ps over the project's 45 ps (40.3 ps at global route); the project
+  check `clock_skew` stands open under its level-keyed row in signoff/pending.
+- Run 024 was built stage by stage in the project's folder, not by `make
+  signoff` from a clean checkout; the first `make signoff` of all three levels
+  (review row D2) and the proof that release 1.2's and revision 2's databases
+  still equal run 022's (row D3) are the next run's. A clean clone of this
+  work's flow inputs had reached release 1.2's sign-off at the time of this
+  landing; its result is not part of it.
+- The derivative's limits carry no outline, power or cell-area goal yet; run
+  024 gives 45,802.7 um2, 42.71 mW and 10,544.0 um2 to set them from.
+- The derivative's bench and vectors are not locked; its bench is release 1.2's
+  with `eco/rev2.patch` and three changed lines, and its vectors are made at
+  build time by the tree's model.
+- Icarus cannot compile the pointer copies' packed array, so the reset check
+  simulates a copy of `operand_buffer.sv` with the same logic in unpacked
+  arrays.
+- Mutant 26 survives on the derivative as on the block, and two branches of
+  `results_readout.sv` (lines 92 and 93) are not reached (99.4% of branches).
+- The first memory wrapper of the stages split continued recipe lines and
+  stopped run 024's GDS stage once; the stage was run again by hand with the
+  plain shell, and the wrapper now times the tool commands alone.
+- A pending row keyed for the project's checks (`checks:LEVEL:NAME`) is read
+  by `scripts/project_checks.sh`; whether `--release` bars such a row has not
+  been tried.
+- `duplicates` on this work lists the design.json writer of `flow/u6.mk`
+  beside revision 2's in `flow/rev2.mk`; sharing it would change a file in
+  revision 2's tree key, so it is left as it is. The test scripts' reading of
+  the top and ID, listed too, is now one script (`tests/design_top.py`).
 
 ## Release 1.3
 
@@ -449,7 +477,12 @@ Done:
   run 021 passed every check but `rebuilt`, its views were committed, and
   release run 022 signed off both levels.
 
-Open: the items under "Release 1.3" and "Release 1.2" above.
+- The derivative sounding_correlator_u6 (in progress): its specification,
+  sources, trial synthesis and outline (run 023), and its first full pass with
+  SIGNOFF PASS and the RTL frozen (run 024); closure and its release follow.
+
+Open: the items under "Derivative sounding_correlator_u6", "Release 1.3" and
+"Release 1.2" above.
 
 The RTL is **frozen** (see "RTL freeze" below). After the freeze an RTL
 change needs a reason from a report, a review or a failing test.
@@ -479,12 +512,17 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, and the `signoff`
 command, which is the project's sign-off. Only its verdict SIGNOFF PASS signs
 the design off.
 
-    bash .ci/run                 # the test command: lock, model, bench, flow to global placement, early sign-off; revision 2's bench, coverage, mutants, faults and early sign-off (19 min at 4 threads beside a release run)
+    bash .ci/run                 # the test command: lock, model, benches of the three levels, early sign-off of release 1.2 and revision 2 on their netlists, the derivative's flow to global placement with its floorplan, spare, broadcast, SLVT and scan checks and early sign-off, its coverage, mutants and faults
     make gds                     # synthesis to the final database and GDS (build/flow), about 49 minutes on 8 threads (run 020)
     make views                   # GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order
     make check-column-layout     # four copies of the final GDS stamped in a column
     make unit-picture            # the layout picture by unit (build/flow/reports/units.png)
-    make signoff                 # all of the above, the sign-off command and the project checks (89 min, run 020)
+    make signoff                 # release 1.2, revision 2 and the derivative, one after another: flow, views, sign-off and project checks of each
+    make memory-report           # peak memory and time of each stage of a build folder (B=...)
+    make u6-tree                 # the derivative's sources: release 1.2, eco/rev2.patch and derivative/u6/*.patch, in build/u6/tree
+    make u6-gds                  # the derivative from synthesis to GDS in build/u6/flow (any flow target: make u6-TARGET)
+    make u6-signoff              # the derivative's views, sign-off (signoff/sounding_correlator_u6.toml) and project checks
+    make path-classes STAGE=5_place   # setup paths at SS by class (u6-path-classes for the derivative)
     make power-estimate STAGE=7_1_grt ACTIVITY=...   # power by group at TT from a workload run's activity, before routing
     make hold-correlation        # hold at FF by path class, global route against the routed design
     make check-spares            # spare sets whole, tied, clocked and chained, and near every cell (SPARE_STAGE=9_final)

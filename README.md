@@ -101,6 +101,7 @@ with every check (30 passed, `rebuilt` 5 of 5, `faults` 3 of 3, on the
 | cell area | 10,544.0 um2 | none yet |
 | placed and synthesized cells | 82,184 and 74,802 | about 82,000 planned |
 | die | 166.968 x 274.320 um, 45,802.7 um2; L of 39,382.0 um2 at 53.0% | frozen with the RTL, none yet |
+| utilization of the L, final (project) | 56.54% (cells, taps and macros) | 52% to 58% |
 | clock insertion at SS / TT / FF | 326.1 / 256.0 / 219.5 ps | at most 350 ps |
 | skew at the registers at SS (project) | 45.1 ps (sign-off's skew figure 43.4 ps) | at most 45 ps |
 | static IR drop | 1.553% (10.87 mV) | at most 2% |

@@ -364,8 +364,9 @@ covering test does not exist yet, the row says so.
      - high
      - The derivative runs after the block's levels, or only stages that fit
        overlap. Each stage's peak memory is recorded.
-     - run 024 (detailed route 28.0 GB at eight threads); the first
-       ``make signoff`` of three levels and its record: open
+     - run 024 (detailed route 28.0 GB at eight threads); run 025 (levels
+       one after another, release 1.2's route 26.66 GB); its derivative level
+       did not finish: open
    * - D3
      - Making the checked-in model take ``MAC_UNITS`` as a setting moves lines
        that ``eco/rev2.patch`` patches, and ``make rev2-tree`` refuses any
@@ -375,8 +376,8 @@ covering test does not exist yet, the row says so.
        derivative's change, applied after revision 2's, sets ``MAC_UNITS`` in
        the model.
      - CI's revision 2 steps; ``make u6-tree`` applies ``eco/rev2.patch``
-       without offset or fuzz; databases equal to run 022's: open until the
-       first ``make signoff`` of three levels
+       without offset or fuzz; run 025, release 1.2's and revision 2's
+       databases byte for byte run 022's
    * - D4
      - A wrapper top leaves ``sounding_correlator`` at five units, and the
        column test and the reset check instantiate it by name, so both pass

@@ -24,3 +24,4 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,commit or tr
 022-release,signoff,15.2,0.0,+18.6 (FF),0,0,21331,bf49429; release run of release 1.3 (--release) from a clean clone beside the project folder in 150 min; both levels SIGNOFF PASS (sounding_correlator 30 checks, sounding_correlator_rev2 32 checks with frozen 16 of 16, goals 11 of 11, faults 5 of 5); rebuilt 5 of 5 and record 16 of 16 on each; 20 project checks on each; databases identical to runs 020 and 021
 023-u6-trial,grt,1.4,0.0,+25.0 (FF),0,,22265,4a332a4; the derivative sounding_correlator_u6 (six MAC units); trial synthesis 74818 cells; outline 166.968 x 274.320 um derived at 53.0%; placed setup +4.2 ps (ideal clocks) with two classes named; insertion 335.1 ps and skew 40.3 ps at SS at global route; no overflow
 024-u6-first-pass,signoff,16.4,0.0,+15.4 (FF),0,0,22265,4a332a4 flow inputs (views/u6 and runs/signoff.csv committed from it); the derivative's first full pass stage by stage in the project folder; SIGNOFF PASS 30 checks on the --record run (first run: rebuilt and record failed with no views or rows yet); 42.71 mW; 82184 placed cells; IR 1.553%; route peak 28.0 GB; project checks 20 passed and clock_skew 45.1 ps open
+025-signoff-three-levels,signoff,15.2,0.0,+18.6 (FF),0,0,21331,1341da5 with the scripts of 4478a88; make signoff of three levels on a clean clone beside the project folder; release 1.2 SIGNOFF PASS 30 checks and revision 2 SIGNOFF PASS 32 checks with 21 project checks each; databases identical to run 022; derivative level stopped unfinished at the landing

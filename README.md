@@ -126,11 +126,12 @@ Open items of the derivative:
   0.1 ps over the project's 45 ps (40.3 ps at global route); the project
   check `clock_skew` stands open under its level-keyed row in signoff/pending.
 - Run 024 was built stage by stage in the project's folder, not by `make
-  signoff` from a clean checkout; the first `make signoff` of all three levels
-  (review row D2) and the proof that release 1.2's and revision 2's databases
-  still equal run 022's (row D3) are the next run's. A clean clone of this
-  work's flow inputs had reached release 1.2's sign-off at the time of this
-  landing; its result is not part of it.
+  signoff` from a clean checkout. Run 025 (`runs/025-signoff-three-levels.rst`),
+  `make signoff` on a clean clone, gave SIGNOFF PASS on release 1.2 (30 checks)
+  and revision 2 (32 checks), 21 project checks each, with their databases byte
+  for byte run 022's; its derivative level was still running at this landing and
+  was stopped, so the first complete `make signoff` of three levels (review row
+  D2) is still to come.
 - The derivative's limits carry no outline, power or cell-area goal yet; run
   024 gives 45,802.7 um2, 42.71 mW and 10,544.0 um2 to set them from.
 - The derivative's bench and vectors are not locked; its bench is release 1.2's

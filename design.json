@@ -94,7 +94,7 @@
   },
   "goal": {
     "figure": "bench_throughput_msps",
-    "claimed": 750.0
+    "claimed": 625.0
   },
   "lineage": {
     "kind": "own",

@@ -34,7 +34,7 @@ set ring_outside [at_mean_arrival ring_clk]
 set_input_delay {*}$core_outside -max 376.0 [get_ports sc_*]
 set_input_delay {*}$core_outside -min 0.0 [get_ports sc_*]
 
-# Reset pins: each is timed from the neighbouring copy's register like the other north-south
+# Reset pins: both come from the chip on the west edge and are given the budget of the other
 # inputs, and the set_max_delay above then bounds the path into the first synchronizer stage.
 set_input_delay {*}$core_outside -max 423.0 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]

@@ -101,3 +101,23 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/u6_pointer_copy_wrong_event.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/u6_release_before_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/u6_starts_ignored_before_notice.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/u6_empty_at_end.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/u6_commit_cleared_with_request.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/u6_assertion_across_reset.patch"
+fails = "bench"

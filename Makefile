@@ -13,10 +13,10 @@ include $(FLOW_CONFIG)
 FLOW_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
 export FLOW_CONFIG
 
-# Every stage key lists the RTL, so RTL without the top would change the keys of a derivative's
-# folder and start its flow again from synthesis. make u6-STAGE passes the tree's RTL.
+# Every stage key lists the RTL, so RTL without the top would change the keys of a level's folder
+# and start its flow again from synthesis. make rev2-STAGE and u6-STAGE pass the tree's RTL.
 ifeq ($(if $(RTL_FILES),$(shell grep -lE '^\s*module\s+$(TOP)\b' $(RTL_FILES) 2>/dev/null)),)
-$(error RTL_FILES hold no module $(TOP) of $(FLOW_CONFIG): give the design's own RTL, as make u6-STAGE does)
+$(error RTL_FILES hold no module $(TOP) of $(FLOW_CONFIG): give the design's own RTL, as make rev2-STAGE and u6-STAGE do)
 endif
 
 OPENROAD = $(MEMORY) openroad -exit -no_init -threads $(NUM_THREADS)
@@ -368,7 +368,7 @@ include flow/signoff.mk
 
 include flow/eco_trial.mk
 
+include flow/levels.mk
 include flow/rev2.mk
-include flow/eco_rev2.mk
 include flow/u6.mk
 include flow/reports.mk

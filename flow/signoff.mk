@@ -1,13 +1,9 @@
 # Whole sign-off from a clean checkout, level by level: every stage to GDS, the views, the sign-off
-# command and the project checks for release 1.2, then revision 2 on its ECO'd database, then the
-# derivative sounding_correlator_u6 through its own flow. make signoff
+# command and the project checks for release 1.2, then for revision 2 and for the derivative
+# sounding_correlator_u6, each through its own flow (flow/levels.mk). make signoff
 
 SIGNOFF_LOG = $(B)/logs/signoff_run.log
 CHECKS_LOG = $(B)/logs/project_checks.log
-REV2_SIGNOFF_LOG = $(REV2)/flow/logs/signoff_run.log
-REV2_CHECKS_LOG = $(REV2)/flow/logs/project_checks.log
-U6_SIGNOFF_LOG = $(U6_FLOW)/logs/signoff_run.log
-U6_CHECKS_LOG = $(U6_FLOW)/logs/project_checks.log
 LEVEL_LOGS = $(SIGNOFF_LOG):$(CHECKS_LOG) $(REV2_SIGNOFF_LOG):$(REV2_CHECKS_LOG) $(U6_SIGNOFF_LOG):$(U6_CHECKS_LOG)
 
 # Verdict and project checks of each level, given as SIGNOFF_LOG:CHECKS_LOG. The status fails
@@ -24,21 +20,21 @@ done; \
 exit $$status
 endef
 
-# The levels run one after the other, each in a make of its own, so that the derivative's
-# detailed route never runs beside the block's: the block's peaked at 26.9 GB on 8 threads, on a
-# machine of 48 GB without swap. The logs of the last sign-off go first, so that a level that
-# stops early cannot pass on an old verdict. Each level's peak memory by stage follows its run.
+# The levels run one after the other, each in a make of its own, so that no two detailed routes
+# run side by side: the block's peaked at 26.9 GB on 8 threads, on a machine of 48 GB without swap.
+# The logs of the last sign-off go first, so that a level that stops early cannot pass on an old
+# verdict. Each level's peak memory by stage follows its run.
 signoff:
 	rm -f $(subst :, ,$(LEVEL_LOGS))
 	-$(MAKE) --no-print-directory signoff-run project-checks
 	-$(MAKE) --no-print-directory -s memory-report
 	-$(MAKE) --no-print-directory rev2-signoff-run rev2-project-checks
-	-$(MAKE) --no-print-directory -s memory-report B=$(REV2)/flow
+	-$(MAKE) --no-print-directory -s rev2-memory-report
 	-$(MAKE) --no-print-directory u6-signoff-run u6-project-checks
 	-$(MAKE) --no-print-directory -s u6-memory-report
 	@$(call signoff_verdicts,$(LEVEL_LOGS))
 
-.PHONY: signoff signoff-run project-checks rev2-signoff rev2-signoff-run rev2-project-checks
+.PHONY: signoff signoff-run project-checks
 
 signoff-run: gds views $(MACRO_VIEWS)
 	@mkdir -p $(B)/logs
@@ -47,18 +43,3 @@ signoff-run: gds views $(MACRO_VIEWS)
 project-checks: gds views
 	@mkdir -p $(B)/logs
 	-NUM_THREADS=$(NUM_THREADS) scripts/project_checks.sh $(B) 2>&1 | tee $(CHECKS_LOG)
-
-# revision 2
-rev2-signoff: rev2-signoff-run rev2-project-checks
-	@$(call signoff_verdicts,$(REV2_SIGNOFF_LOG):$(REV2_CHECKS_LOG))
-
-rev2-signoff-run: rev2-tree rev2-synth rev2-eco rev2-views $(MACRO_VIEWS)
-	@mkdir -p $(REV2)/flow/logs
-	-signoff run signoff/sounding_correlator_rev2.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(REV2_SIGNOFF_LOG)
-
-# The spare check holds the used spares to the database that the ECO started from.
-rev2-project-checks: rev2-tree rev2-eco rev2-views
-	@mkdir -p $(REV2)/flow/logs
-	-NUM_THREADS=$(NUM_THREADS) CHECK_RTL=$(REV2_TREE)/rtl COMMITTED_VIEWS=views/rev2 \
-	  SPARES_USED=$(REV2)/eco/used_spares.txt SPARES_REFERENCE=$(B)/9_final.odb \
-	  CHECK_LEVEL=sounding_correlator_rev2 scripts/project_checks.sh $(REV2)/flow 2>&1 | tee $(REV2_CHECKS_LOG)

@@ -3,11 +3,10 @@
 # key stands in signoff/pending counts as open; any other failure makes the exit status 1.
 #
 # scripts/project_checks.sh [BUILD]    (BUILD defaults to $BUILD, else build/flow)
-# For another build folder, such as revision 2's:
-#   CHECK_RTL=build/rev2/tree/rtl COMMITTED_VIEWS=views/rev2 SPARES_USED=build/rev2/eco/used_spares.txt \
-#   SPARES_REFERENCE=<database the ECO started from> scripts/project_checks.sh build/rev2/flow
-# or the derivative's, with every stage in its folder:
-#   CHECK_RTL=build/u6/tree/rtl COMMITTED_VIEWS=views/u6 FINAL_ONLY=0 scripts/project_checks.sh build/u6/flow
+# For another level's build folder, with every stage in it (make rev2-project-checks, u6-project-checks):
+#   CHECK_RTL=build/rev2/tree/rtl COMMITTED_VIEWS=views/rev2 FINAL_ONLY=0 scripts/project_checks.sh build/rev2/flow
+# After a metal-only ECO, SPARES_USED=<list of used spares> and SPARES_REFERENCE=<start database>
+# hold the used spares to the database that the ECO started from.
 set -u
 cd "$(dirname "$0")/.."
 

@@ -2,8 +2,8 @@ name = "sounding_correlator_rev2"
 include = ["signoff/sounding_correlator.limits.toml", "signoff/power_sources.toml"]
 design = "build/rev2/design.json"
 
-# Revision 2 is a metal-only ECO on release 1.2's final database. Its RTL, model, bench and vectors
-# are release 1.2's with eco/rev2.patch applied, in build/rev2/tree (make rev2-tree).
+# Revision 2: release 1.2's RTL, model, bench and vectors with eco/rev2.patch applied, in
+# build/rev2/tree (make rev2-tree), laid out by the block's own flow in build/rev2/flow.
 [files]
 synth = "build/rev2/flow/1_synth.v"
 odb = "build/rev2/flow/9_final.odb"
@@ -28,7 +28,7 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 lib = { slow = "build/flow/views/fakeregfile_64x64.lib", typical = "build/flow/views/fakeregfile_64x64.lib", fast = "build/flow/views/fakeregfile_64x64.lib" }
 
-# Crossings of release 1.2
+# Test mode bypasses the reset synchronizers, so the reset entry holds in functional mode only.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
@@ -50,17 +50,11 @@ scheme = "qualified"
 from = ["u_ring_node.config_seeds", "u_ring_node.config_codes", "u_ring_node.config_inject_mode", "u_ring_node.config_inject_bank", "u_ring_node.config_copy_id", "u_ring_node.config_head"]
 reason = "configuration held under the four-phase configuration handshake"
 
+# The status word includes revision 2's window_missed bit.
 [[crossing]]
 scheme = "qualified"
 from = ["u_window_control.status_word"]
 reason = "status held under the four-phase status handshake"
-
-# window_missed of the status word is held by a spare flop that the ECO wires in (eco/rev2_gates.tsv,
-# slot status), on the same handshake as the rest of the word.
-[[crossing]]
-scheme = "qualified"
-from = ["spare_52_flop"]
-reason = "status word bit window_missed, held by the core from its request until the acknowledge"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -89,37 +83,6 @@ built = "build/rev2/flow/views/sounding_correlator_ff.lib"
 committed = "views/rev2/pin_order.tsv"
 built = "build/rev2/flow/views/pin_order.tsv"
 
-# Masks that the ECO leaves unchanged, as settled in the design plan (section "Revision 2 on spare
-# cells"): V4 and M5 to M9 with the vias between them. The ECO changes M1 (via landings) to M4.
-[frozen]
-start = "build/flow/9_final.odb"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "revision 2 is a metal-only ECO on release 1.2's final database: cells, fill, pins, outline and clock tree stay, and the spares are wired in on M1 to M4 alone"
-
-# Metal-only change: spare cells are wired in, and no cell is added, removed, moved or resized
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The plan's count: 34 new nets, 22 tapped nets, the tie nets of the used spares and the nets
-# rerouted to free spare pins (design plan, "Revision 2 on spare cells")
-[[goal]]
-figure = "nets_rerouted"
-max = 77
-
 # Revision 2's own RTL faults, each planted in build/rev2/tree/rtl
 [[fault]]
 patch = "tests/faults/rev2_missed_no_drop_set.patch"
@@ -139,4 +102,24 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/rev2_old_revision.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rev2_release_before_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rev2_starts_ignored_before_notice.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rev2_empty_at_end.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rev2_commit_cleared_with_request.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rev2_assertion_across_reset.patch"
 fails = "bench"

@@ -328,8 +328,8 @@ covering test does not exist yet, the row says so.
      - Only nets whose endpoints keep 10 ps after the added delay are tapped;
        the plan lists each with its base slack and estimated loss, and the
        trial is judged by goals and electrical too, with the fan-out counted.
-     - design plan, Revision 2 on spare cells (every core tap has 185 ps or
-       more at SS); run record 021: trial spread with 662 fan-out endpoints
+     - release 1.3's design plan, section Revision 2 on spare cells (every
+       core tap has 185 ps or more at SS); run record 021: trial spread with 662 fan-out endpoints
        (worst after the ECO +18.57 ps at SS, +21.29 ps at FF), frozen, slack,
        electrical and goals in candidate run 021 and release run 022
    * - M5
@@ -340,9 +340,11 @@ covering test does not exist yet, the row says so.
      - CI runs coverage, mutants and the faults on the new level and
        ``--early`` on both levels; the locked base's coverage and mutants run
        in ``make signoff``.
-     - CI on each landing (``.ci/run`` steps ``rev2_bench`` and
-       ``rev2_early``; on 9e2ee02 17 steps passed in 19 minutes, bench 16 of
-       16, coverage, mutants 29 of 30 and faults 5 of 5 on the new level)
+     - CI on each landing: revision 2's bench and faults (step
+       ``rev2_bench``) and its early sign-off (``rev2_early``); coverage and
+       mutants on the derivative, which carries revision 2's logic (step
+       ``u6_coverage``); revision 2's own coverage and mutants in ``make
+       signoff``
    * - D1
      - The RTL fix for the operand buffer's class competes with the 350 ps
        insertion limit. At five units a pointer copy for each unit read

@@ -281,8 +281,9 @@ count from, moved by +4.0, -1.6 and -5.6 ps; the latest register by +11.6, +6.1
 and +2.2 ps.
 
 The block keeps a timing margin of its own for the chip's flat run: the ECO
-stage on the routed block asks for 10 ps of setup at SS and 10 ps of hold at
-FF, by threshold-voltage swaps only (no wire moves), and times the port
+stage on the routed block asks for 15 ps of setup at SS and 15 ps of hold at
+FF (the specification's 10 ps, and 5 ps that a later metal-only ECO may
+take), by threshold-voltage swaps only (no wire moves), and times the port
 budgets as sign-off does. A flat run times a copy with the chip's clock, its
 neighbours' loads and its own wires together, and can read hold inside a copy
 a few picoseconds worse than the block alone. The column timing below reads
@@ -769,29 +770,22 @@ propagated clocks.
 Revision 2
 ----------
 
-Release 1.3 carries revision 2 of the function: ID reads 0x5C0D_0502 and
-STATUS bit 4 is ``window_missed`` (interface document, Registers). It is
-release 1.2's layout with 34 spare cells wired in on M1 to M4 (design plan,
-Revision 2 on spare cells), so the outline, pins, pin order, power grid and
-abstract are release 1.2's and the chip's floorplan, column and power grid take
-it unchanged. The chip takes revision 2's GDS, netlist, SPEF and SDC from
-``build/rev2/flow/views`` (``make rev2-views`` after ``make rev2-eco``), and
-its committed LEF, Liberty models and pin order from ``views/rev2``. The LEF
-and the pin order equal release 1.2's in ``views`` apart from their first line.
+Revision 2 of the function reads ID 0x5C0D_0502, gives STATUS bit 4
+``window_missed`` and corrects four behaviours of revision 1 (interface
+document, Registers). It is laid out by the block's own flow settings, so its
+outline, pins, pin order, power grid and abstract are release 1.2's and the
+chip's floorplan, column and power grid take it unchanged. The chip takes its
+GDS, netlist, SPEF and SDC from ``build/rev2/flow/views`` (``make
+rev2-views``), and its committed LEF, Liberty models and pin order from
+``views/rev2``. Its cells and wires are its own, so its boundary arcs are those
+of ``views/rev2``, not release 1.2's, and the chip times it with them.
 
 Software tells the revisions apart on the ring by ID bits 7:0: 0x01 for
 revision 1, 0x02 for revision 2. Revision 1 reads 0 in STATUS bit 4, so a
-controller that reads the bit must check the ID first. A column may mix
-revisions, since nothing else at the ports differs.
-
-Release run 022 signed revision 2 off and rebuilt its views the same. Against
-release 1.2's committed views, revision 2's boundary arcs (run 021,
-``scripts/compare_views.py views build/rev2/flow/views``) move by 0.6 ps at
-most, on a ``ring_clk`` input setup at FF; every ``core_clk`` arc moves by
-0.1 ps or less. The new logic sits behind registers of the register ring and
-the window control, away from the ports, so the chip's timing run of release
-1.2 stands for revision 2, and the flat column run of the ECO'd netlist in
-``make signoff`` repeats it.
+controller that reads the bit must check the ID first. A column should hold
+one revision: a revision 2 copy below a revision 1 copy still waits for a
+later window where the copy above ignored a start while its reset notice
+waited.
 
 Rebuilding and checking
 -----------------------

@@ -100,7 +100,7 @@ The subcarriers of a channel are judged one at a time, in arrival order.
      - framing count
    * - ``sc_channel`` above 5 or ``sc_index`` above 1919
      - subcarrier discarded, and any open group is cut (next row)
-     - +1
+     - +1, and +1 for a group it cuts (next row)
    * - a subcarrier arrives while a group of another channel is open, or a
        subcarrier of the open group's channel is not the next index, or has
        ``sc_symbol_start`` set
@@ -111,8 +111,9 @@ The subcarriers of a channel are judged one at a time, in arrival order.
    * - symbol start with an index that is not a multiple of 16
      - subcarrier discarded, channel dropped
      - +1
-   * - no group open for this channel, no symbol start, and the index is not
-       a multiple of 16 or not above the last index of the symbol
+   * - a channel in a symbol (not dropped), no group open for it, no symbol
+       start, and the index is not a multiple of 16 or not above the last
+       index of the symbol
      - subcarrier discarded, channel dropped
      - +1
    * - a channel that is dropped, or has had no symbol start since reset,
@@ -194,9 +195,12 @@ that a copy sees gives exactly one packet from it:
    * - a window open, or the own data packet not yet sent
      - header only, flag ``dropped``
    * - four packets already owed (the open window's own packet included)
-     - none; flag ``lost`` on the next packet
+     - none; flag ``lost`` is set in the next header formed after the loss,
+       as the counts are
 
-Packets leave in the order of their window starts.
+Packets leave in the order of their window starts. An own packet counts as
+sent once its last word is in the copy's two-word output buffer, so up to two
+of its words may still wait for ``result_out_ready``.
 
 Estimates and sums
 ------------------
@@ -301,9 +305,22 @@ are never interleaved. A copy sends its own packet for window w only when one
 of these holds:
 
 * it is configured as chain head (CONTROL.head);
-* an upstream packet with a window number equal to or later than w has been
-  forwarded in full;
-* an upstream reset notice has arrived after the copy saw the start of w.
+* it has forwarded in full an upstream packet with a window number equal to or
+  later than w, in or after the cycle in which it saw the window start before
+  w (since its core reset, if w is the first start it saw);
+* it has forwarded an upstream reset notice in or after the cycle in which it
+  saw the start of w.
+
+An upstream packet of w can pass a few cycles before the copy sees the start
+of w, because a copy further up sees the start earlier by 3 cycles a copy and
+forwards a packet in 2. It then counts, while an older packet with the same
+number, from before the start before w, never does. A notice counts from the
+cycle in which the copy forwards it, not from the one in which ``result_in``
+takes it. A packet cut above releases nothing. Every start that a copy sees
+gives a packet from it unless it is lost, and a copy that was in reset at a
+start sends its notice after the copy below has seen it. A start that the copy
+above lost with four packets owed is released only by that copy's next packet,
+of a later window.
 
 Between packets, an own packet that may be sent goes ahead of the next
 upstream packet. Once the header of a data packet has left, its remaining
@@ -311,15 +328,17 @@ upstream packet. Once the header of a data packet has left, its remaining
 
 After its core reset ends, a copy discards upstream words until one with
 ``result_in_first`` set, and sends a reset notice before anything else,
-without waiting for the copy above. It ignores window starts until the notice
-has left. If a word with ``result_in_first`` set arrives while an upstream
+without waiting for the copy above. Window starts that it sees while the
+notice waits are answered as usual, and their packets follow the notice. If a
+word with ``result_in_first`` set arrives while an upstream
 packet is still open (no ``last`` seen), the open packet was cut above. The
 copy then closes it with one extra word of zero with ``last`` set, and
 forwards the new packet after it. A cut packet is recognised by its length.
 
 A window start that passes a copy while a reset notice from the copy above is
-still on its way to it can let the copy send its packet for that window ahead
-of the upper copy's packet. Every packet still arrives exactly once.
+on its way to it, or waits in the copy behind the copy's own packet, can let
+the copy send its packet for that window ahead of the upper copy's packet.
+Every packet still arrives exactly once.
 
 Packets
 -------
@@ -341,7 +360,8 @@ Header
    * - 59:52
      - window number (0 in a reset notice)
    * - 51
-     - ``lost``: a window start was lost because four packets were owed
+     - ``lost``: a window start was lost because four packets were owed (set
+       in the next header formed after the loss, as the counts are)
    * - 50
      - ``uncorrectable``: the uncorrectable count is not 0
    * - 49
@@ -368,9 +388,14 @@ Header
      - uncorrectable memory errors, saturating at 15
 
 Every count covers the events from the forming of the copy's previous header
-to the forming of this one, and is cleared when a header is formed. A data
-packet's header is formed when its readout begins, so memory errors found
-while its words are read count in the next packet. A reset clears the counts.
+to the forming of this one, and is cleared when a header is formed. Every
+header, header-only ones included, is formed in the cycle in which the copy
+starts the packet: the packet heads the owed packets and may be sent, the copy
+is between packets on ``result_out``, and for a data packet the window has
+closed and its last group has been summed. Events in that cycle count in the
+next header. A data packet's header can leave much later than it is formed,
+while ``result_out_ready`` is low, and memory errors found while its words are
+read count in the next packet. A reset clears the counts.
 
 Leakage words
 ~~~~~~~~~~~~~
@@ -499,8 +524,8 @@ Registers
      - read
      - 0x0000_0002
      - 0 ``core_in_reset``; 1 ``reload``; 2 ``configured``; 3 ``window_open``;
-       4 ``window_missed`` (revision 2; revision 1 read 0 here); 15:8 last window
-       number seen
+       4 ``window_missed`` (revision 2; revision 1 read 0 here); 15:8 number of
+       the last window start seen (a lost one included)
    * - 0x10 to 0x1F
      - SEED0 to SEED15
      - read, write
@@ -520,21 +545,30 @@ acknowledge. COMMIT.busy is 1 from that write until the core has taken the
 set and the handshake has returned to rest. The core takes CONTROL at once
 and holds seeds, codes and INJECT until the next accepted window start.
 
-STATUS comes from the core through a second four-phase handshake and may be
-a few ring cycles old. While the core is in reset, STATUS reads as 0x0000_0001
+STATUS comes from the core through a second four-phase handshake. A status
+round takes 6 ring cycles, and the core's word waits up to 3 ring cycles for
+the ring to take it, so with both domains running a read shows the core as it
+was at most 9 ring cycles before the ring edge that takes the request's address
+byte. While the core is in reset, STATUS reads as 0x0000_0001
 and every response has ``core_in_reset`` set. ``reload`` is 1 from a core
 reset until the core has taken a configuration, and ``configured`` is its
 inverse.
 
-Revision 2 of the function differs from revision 1 in the ID value and in STATUS bit 4
-alone; ports, pins, packets, the results chain, the timing broadcast and the throughput are
-the same. A controller tells the revisions apart by ID bits 7:0.
+Revision 2 of the function differs from revision 1 in the ID value and in STATUS bit 4, and
+it corrects four behaviours of revision 1: an upstream packet that passes just before the copy
+sees a start now releases the copy's packet for it (Results chain), window starts that come
+while the reset notice waits are answered, a window that ends in the cycle after its start, or
+whose only joining channel joins in the cycle of the end, gets the right ``empty`` flag, and a
+commit met by a ring reset never leaves the core with a set that nobody committed (Requests
+that meet). Ports, pins, packets, the timing broadcast and the throughput are the same. A
+controller tells the revisions apart by ID bits 7:0.
 
 ``window_missed`` (revision 2) becomes 1 when the core answers a window start with a
 ``dropped`` header-only packet, or loses a window start because four packets are owed (the
 last two rows of the table in Windows). It stays 1 until the core next takes a configuration
 from a commit, or until a core reset. It reaches STATUS through the status handshake like the
-other bits, so it may be a few ring cycles old. While the core is in reset STATUS reads
+other bits, and can follow the window number of its start by one status update, because the
+core moves the number one core cycle before the bit. While the core is in reset STATUS reads
 0x0000_0001 (bit 4 is 0), and the bit is 0 from the core reset until a window start sets it
 again. A ring reset alone keeps it, as it keeps the other STATUS bits.
 
@@ -556,7 +590,9 @@ rising edge of ``core_clk``:
    * - 3 core cycles after E or later
      - 1
 
-A window start with no drop or loss does not change the bit.
+A window start with no drop or loss does not change the bit. The same window holds for every
+part of the set, which the core takes in one core cycle: CONTROL, the pending seeds, codes and
+INJECT, and ``configured``.
 
 INJECT arms, at every accepted window start, one corrupted write: the first
 write of a channel entry into the chosen bank (bank = entry mod 3) in that
@@ -581,7 +617,15 @@ Requests that meet
    * - commit while a window is open
      - CONTROL applies at once; the rest waits for the next accepted start
    * - ring reset during a commit
-     - the handshake returns to rest; the core keeps the set it had
+     - the handshake returns to rest and the core keeps the set it had; a
+       core that leaves its own reset while its synchronized request is still
+       up (up to 2 core cycles after the ring edge that drops the request)
+       takes the committed set, never a cleared one
+   * - core reset during a commit
+     - the core leaves reset with the committed set if the request is still
+       up, else with none; STATUS shows which once COMMIT.busy reads 0
+   * - write to ID, STATUS or another address while COMMIT.busy is 1
+     - ignored, never refused
    * - window start while a window is open or its packet is unsent
      - ``dropped`` header-only packet (Windows)
    * - own packet and upstream packet both ready
@@ -597,7 +641,9 @@ core forgets its configuration (CONTROL included, so the copy is not chain
 head and has copy id 0 until its next commit), and the counts clear. ``result_in_ready`` and ``result_out_valid`` are low while it lasts.
 Afterwards the core clears the leakage memories in 64 cycles, discards
 upstream words until a first word, sends a reset notice, and answers window
-starts with ``not_configured`` until it has taken a new configuration.
+starts with ``not_configured`` until it has taken a new configuration. A
+window start on ``timing_in`` up to 64 core cycles after the core leaves reset
+is answered ``not_configured``.
 STATUS shows ``reload``. The timing broadcast keeps passing through.
 
 A ring reset alone clears the ring registers and any request in flight.

@@ -239,15 +239,22 @@ because no ASAP7 scan flop has an asynchronous one. In scan test,
 
 The ring configuration crosses to the core by a four-phase request and
 acknowledge. The ring registers hold the data while the request is high, so
-the core samples a stable bus once its synchronized request rises. Status
+the core samples a stable bus once its synchronized request rises. A ring
+reset clears them one ring edge after it drops the request, so a core that
+takes the set as it leaves its own reset, while its synchronized request is
+still up, finds the committed set. Status
 crosses back by the same scheme. The reset state of each domain reaches the
 other through a synchronizer. Both crossings are bounded in the constraints
 by a maximum delay of one core period with the hold check removed.
 
-Clock gates (``clock_gate``, an ICG cell) sit at each group of four lanes, at
-each MAC unit with its RAM, at each accumulator bank and at the readout, with
-the scan enable on their test input. Every gate is forced on while its domain
-is in reset.
+Clock gates (``clock_gate``, an ICG cell) sit at each group of four lanes and
+at the lanes' estimate copy, at each channel's chip registers in the reference
+generator, at each operand slot, at each MAC unit with its RAM, at each
+accumulator bank and at the readout, with the scan enable on their test input.
+The gates of the operand slots, the MAC units, the accumulator banks and the
+readout are forced on while the core is in reset, so that their registers take
+it. The gates of the lanes, the estimate copy and the chip registers are not,
+because the registers behind them have no reset.
 
 Scan uses eight chains of SDFH flip-flops: chains 0 to 6 on ``core_clk`` and
 chain 7 on ``ring_clk``. The synchronizer flops stay out of the chains.
@@ -332,224 +339,38 @@ to the changed nets, and routes only those nets with every other wire held.
 It can neither add cells nor swap a threshold voltage, so the base keeps a
 timing margin of 10 ps plus the slack spread that such a reroute causes.
 
-Revision 2 on spare cells
--------------------------
+Revision 2
+----------
 
-Revision 2 of the function (ID revision 2 and STATUS bit 4, ``window_missed``,
-in the interface document) is made in metal alone on release 1.2's final
-database. The checked-in RTL, bench and flow stay release 1.2's, so that make
-rebuilds that database exactly. The change of RTL, model, bench and vectors is
-one patch, ``eco/rev2.patch``, which ``make rev2-tree`` applies to a copy in
-``build/rev2/tree``. The flow's own synthesis script turns the patched RTL into
-the netlist that equivalence compares the ECO'd layout against.
+Revision 2 of the function (ID revision 2, STATUS bit 4 ``window_missed``, and
+the corrections of revision 1 that the interface lists) is one patch on
+release 1.2's sources, ``eco/rev2.patch``, which ``make rev2-tree`` applies to
+a copy in ``build/rev2/tree``. The checked-in RTL, bench and vectors stay
+release 1.2's. Revision 2 is laid out by the block's own flow settings (the
+same outline, pins, macros and constraints) from the patched RTL, in
+``build/rev2/flow`` (``make rev2-gds``).
 
-Changed logic
-~~~~~~~~~~~~~
+``window_missed`` is set from registers one core cycle after the start:
+``window_lost`` is registered already, and ``dropped_start`` registers the
+dropped case. The status bit crosses to the ring as the rest of the status word
+does, under the four-phase handshake.
 
-Four registers are new, each on a spare ``SDFHx1`` and each cleared
-synchronously as the register beside it is, since the spare flops have no reset:
+The release rule of the results chain keeps, beside the owed queue, the latest
+upstream packet forwarded since the copy last saw a start (an 8-bit window
+number and a valid flag). A start takes its release from it, from an upstream
+packet that finishes in the same cycle, or later from the queue's own
+comparison. Starts are answered while the reset notice waits, so the notice
+flag of the results chain is gone. ``data_empty`` is taken one cycle after the
+window end, once the join counts have been cleared by the window's begin and
+have counted the subcarriers of the end's cycle, and the readout waits that
+cycle. The ring node clears its register file one ring edge after a ring reset
+drops the commit request.
 
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - clock
-     - next state
-     - spare flop
-   * - ``u_window_control.dropped_start``
-     - ``core_clk``
-     - a start answered with ``dropped`` (``start_owed && new_dropped``), 0 in core reset
-     - ``spare_2_flop``
-   * - ``u_window_control.window_missed``
-     - ``core_clk``
-     - 0 in core reset or on ``config_take``, else set by ``dropped_start`` or ``window_lost``
-     - ``spare_58_flop``
-   * - ``u_window_control.status_word[10]``
-     - ``core_clk``
-     - ``window_missed`` while the status handshake is idle, as the other bits
-     - ``spare_52_flop``
-   * - ``u_ring_node.status_value[10]``
-     - ``ring_clk``
-     - 0 while ``core_in_reset``, else ``status_word[10]`` on ``status_take``
-     - ``spare_34_flop``
-
-Both sets of ``window_missed`` come from registers one core cycle after the
-start (``window_lost`` is already registered, ``dropped_start`` is added for
-the other case), so no new core path starts at a port or runs through the
-start decision twice. The read path changes three bits of the read snapshot,
-which the ring node loads from the register address in the address cycle of a
-request: bit 0 loses the ID term and bit 1 gains it (revision 1 to 2), and bit
-4 gains ``status_value[10] && !core_in_reset`` for STATUS. The gates are listed
-pin by pin in ``eco/rev2_gates.tsv``.
-
-Spares and nets
-~~~~~~~~~~~~~~~
-
-``scripts/eco_rev2.py`` finds every net that it taps by what the net computes:
-it evaluates the combinational cells in the fan-out of the named registers of
-each function as truth tables and takes the nets whose table matches (for
-example ``config_take``, ``start_seen``, the address-cycle decode and the
-decodes of the ring byte). Where several buffered copies match, it takes the
-one nearest the spare set. It takes sets in the order of
-``eco/rev2_slots.tsv``, each the nearest free set of the right clock whose pins
-it can reach. A spare pin under a held M2 wire of another net cannot be reached
-by the router, so such a net is rerouted as well where it is a plain signal
-net, and a set that needs it counts 8 um farther. Ten sets are used:
-
-.. list-table::
-   :header-rows: 1
-
-   * - slot
-     - set
-     - cells
-     - distance from its taps (um)
-     - nets rerouted to free a pin
-   * - drop (queue full, reset)
-     - ``spare_2``
-     - NAND2, NOR2, AOI22, INV, flop
-     - 16.7
-     - none
-   * - start (dropped start, lost or dropped)
-     - ``spare_40``
-     - NAND2, NOR2, AOI22
-     - 4.9
-     - 2
-   * - status (``status_word[10]``)
-     - ``spare_52``
-     - INV, AOI22, flop
-     - 18.8
-     - 1
-   * - missed (``window_missed``)
-     - ``spare_58``
-     - NOR2, two INV, AOI22, flop
-     - 30.6
-     - 1
-   * - ring (``status_value[10]``)
-     - ``spare_34``
-     - INV, AOI22, NAND2 as INV, NOR2, flop
-     - 7.8
-     - 1
-   * - read (snapshot bits 1 and 4)
-     - ``spare_53``
-     - NOR2, AOI22, two INV, NAND2
-     - 7.1
-     - 1
-   * - id (snapshot bits 0 and 1)
-     - ``spare_54``
-     - NAND2, NOR2, two INV, AOI22
-     - 32.2
-     - none
-   * - hop 1 to 3
-     - ``spare_77``, ``spare_43``, ``spare_5``
-     - BUF each
-     - 8.1, 35.1, 19.9
-     - none
-
-The start decision sits near (85, 220) um and the status word near (37, 45) um,
-so the lost-or-dropped signal runs about 230 um to ``window_missed`` through
-the three spare buffers.
-
-The ECO changes 77 nets: 30 new nets, the QN nets of the four flops, 17 tie
-nets that lose pins, 20 tapped nets and 6 nets rerouted to free a spare pin.
-That count is the limit on ``nets_rerouted`` in the ECO's sign-off.
-
-Tapped nets
-~~~~~~~~~~~
-
-A tap adds its branch and a pin to the driver and slows every path through it.
-The estimate below takes 0.17 fF/um plus 0.6 fF a pin, at 5 ps/fF divided by
-the drive strength, against the worst slack through the driver on release
-1.2's final database (setup at SS, hold at FF, func mode). Every core tap keeps
-more than 160 ps of setup after its loss, and the ring taps more than 9 ns. A
-tap only slows its net, so hold does not fall.
-
-.. list-table::
-   :header-rows: 1
-
-   * - net (function)
-     - driver
-     - branch (um)
-     - setup SS (ps)
-     - hold FF (ps)
-     - estimated loss (ps)
-   * - ``net4502`` (core reset)
-     - BUFx5
-     - 0.6
-     - 185.6
-     - 184.9
-     - 1
-   * - ``owed_count[1]``, ``[0]``, ``[2]`` QN
-     - SDFHx1
-     - 15.8, 16.5, 12.5
-     - 252.9, 264.5, 269.8
-     - 32.4, 30.7, 29.9
-     - 16, 17, 14
-   * - ``_064439_`` (``start_seen``)
-     - AND2x2
-     - 7.7
-     - 315.3
-     - 105.5
-     - 5
-   * - ``net4500`` (core reset)
-     - BUFx2
-     - 27.5
-     - 364.7
-     - 86.8
-     - 13
-   * - ``_064599_`` (``new_dropped``)
-     - AOI21x1
-     - 7.1
-     - 412.1
-     - 48.0
-     - 9
-   * - ``net4142`` (``config_take``)
-     - BUFx5
-     - 6.2
-     - 548.8
-     - 108.6
-     - 2
-   * - ``u_window_control.status_busy``
-     - NAND2x1
-     - 16.8 (two pins)
-     - 621.1
-     - 63.1
-     - 20
-   * - ``window_lost`` QN
-     - SDFHx1
-     - 3.3
-     - 745.1
-     - 28.5
-     - 6
-   * - ten ring nets (address and byte decodes, ``status_take``,
-       ``core_in_reset``, the three snapshot D nets)
-     - x1 to x3
-     - 3.8 to 34.3
-     - 9,030 or more
-     - 38.5 or more
-     - 31 at most
-
-Timing of the new paths
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The new core paths run from registers through two to four spare gates into a
-spare flop. The longest is the lost-or-dropped hop from ``spare_40`` to
-``spare_58``, about 230 um through three buffers, in a 941 ps period. The
-status bit crosses to the ring as the rest of the status word does, under the
-four-phase handshake (a qualified crossing bounded to one core period). The
-ring paths have the 10 ns ring period. Slack of every endpoint, the fan-out of
-the changed nets included, is compared before and after the ECO by ``make
-rev2-spread``, and the run records give the figures.
-
-Masks
-~~~~~
-
-The changed nets are routed on M2 to M4 with every other wire held as a
-special wire (``flow/metal_eco.tcl`` with ``ECO_MAX_ROUTING_LAYER = M4``). Pin
-access adds V1 vias, whose enclosures are on M1. The changed masks are
-therefore M1, V1, M2, V2, M3, V3 and M4; V4 and M5 to M9 with their vias are
-held by the ECO's sign-off (``[frozen]`` layers). A net that was routed above
-M4 before the ECO cannot be rerouted without changing a held mask, so the
-script refuses it as a tap or as a net to free a pin.
+Release 1.3 made revision 2 on release 1.2's final database as a metal-only
+ECO of 34 spare cells (release run 022). Its scripts (``flow/eco_rev2.mk``,
+``scripts/eco_rev2.py``, ``flow/metal_eco*.tcl``, ``eco/rev2_gates.tsv`` and
+``eco/rev2_slots.tsv``) stay in the tree but outside the build and CI. They run
+at commit 8e7bd73, against the revision 2 of that commit.
 
 Sizing
 ------

@@ -294,8 +294,9 @@ covering test does not exist yet, the row says so.
        dropped start removed, the set from a lost start removed, the clear on
        the taking removed, the ring copy cleared by the ring reset instead of
        a core reset, and the old revision value.
-     - ``faults`` of ``sounding_correlator_rev2`` in CI at every landing and
-       in runs 021 and 022 (5 of 5)
+     - ``faults`` of ``sounding_correlator_rev2`` in CI at every landing
+       (step ``rev2_bench``), in runs 021 and 022 (5 of 5) and in run 026
+       (10 of 10 with the corrections' five)
    * - M2
      - A ring-side copy cleared by the ring reset keeps bit 4 through a core
        reset, since ``status_value`` clears only on ``core_in_reset``, and a
@@ -367,8 +368,10 @@ covering test does not exist yet, the row says so.
      - The derivative runs after the block's levels, or only stages that fit
        overlap. Each stage's peak memory is recorded.
      - run 024 (detailed route 28.0 GB at eight threads); run 025 (levels
-       one after another, release 1.2's route 26.66 GB); its derivative level
-       did not finish: open
+       one after another, release 1.2's route 26.66 GB; its derivative level
+       did not finish); runs 026 and 027 (revision 2 and the derivative side
+       by side to global route, their detailed routes one after the other at
+       26.74 and 27.84 GB); a complete ``make signoff`` of three levels: open
    * - D3
      - Making the checked-in model take ``MAC_UNITS`` as a setting moves lines
        that ``eco/rev2.patch`` patches, and ``make rev2-tree`` refuses any

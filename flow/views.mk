@@ -1,6 +1,5 @@
-# Hand-off views of the final database: make views. A build folder that holds only the final
-# products needs make's -o for each of them, or make goes back through the stages to remake them:
-# make views B=build/rev2/flow VIEWS_RUN=<run> -o build/rev2/flow/9_final.odb -o ... (odb def v spef sdc gds)
+# Hand-off views of the final database: make views (make rev2-views and u6-views for the other
+# levels, which pass their own RTL).
 
 VIEWS = $(B)/views
 VIEW_CORNERS = ss tt ff
@@ -64,8 +63,8 @@ VIEW_PAIRS = $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS)/$(TOP)_$(corner
 check-views: $(VIEW_LIBS) $(VIEW_ARCS)
 	python3 scripts/check_views.py $(VIEW_PAIRS) --cell $(TOP)
 
-# The committed models against the block's own arcs, as for the built ones. Revision 2 is held
-# to its own: make check-committed-views B=build/rev2/flow COMMITTED_VIEWS=views/rev2
+# The committed models against the block's own arcs, as for the built ones. Another level is held
+# to its own: make rev2-check-committed-views COMMITTED_VIEWS=views/rev2
 COMMITTED_VIEWS ?= views
 COMMITTED_PAIRS = $(foreach corner,$(VIEW_CORNERS),$(corner)=$(COMMITTED_VIEWS)/$(TOP)_$(corner).lib,$(B)/reports/views_arcs_$(corner).tsv)
 check-committed-views: $(VIEW_ARCS)

@@ -14,30 +14,30 @@ sounding_correlator,synth_cells,68827
 sounding_correlator,timed_endpoints,33515
 sounding_correlator,wire_length_um,486219
 sounding_correlator_rev2,bench_throughput_msps,625
-sounding_correlator_rev2,cell_area_um2,9846.37
+sounding_correlator_rev2,cell_area_um2,9851.76
 sounding_correlator_rev2,core_area_um2,43099.9
 sounding_correlator_rev2,die_area_um2,44029.7
 sounding_correlator_rev2,excepted_endpoints,1130
 sounding_correlator_rev2,exceptions,11
-sounding_correlator_rev2,hold_slack_ns,0.018579
+sounding_correlator_rev2,hold_slack_ns,0.016105
 sounding_correlator_rev2,max_delays_ns,0.941
 sounding_correlator_rev2,period_ns,0.941
-sounding_correlator_rev2,power_mw,40.5147
-sounding_correlator_rev2,setup_slack_ns,0.015202
-sounding_correlator_rev2,synth_cells,68831
-sounding_correlator_rev2,timed_endpoints,33523
-sounding_correlator_rev2,wire_length_um,487229
+sounding_correlator_rev2,power_mw,40.6474
+sounding_correlator_rev2,setup_slack_ns,0.023047
+sounding_correlator_rev2,synth_cells,68631
+sounding_correlator_rev2,timed_endpoints,33568
+sounding_correlator_rev2,wire_length_um,487457
 sounding_correlator_u6,bench_throughput_msps,750
-sounding_correlator_u6,cell_area_um2,10544
+sounding_correlator_u6,cell_area_um2,10569.5
 sounding_correlator_u6,core_area_um2,44854.1
 sounding_correlator_u6,die_area_um2,45802.7
 sounding_correlator_u6,excepted_endpoints,1130
 sounding_correlator_u6,exceptions,11
-sounding_correlator_u6,hold_slack_ns,0.015367
+sounding_correlator_u6,hold_slack_ns,0.01511
 sounding_correlator_u6,max_delays_ns,0.941
 sounding_correlator_u6,period_ns,0.941
-sounding_correlator_u6,power_mw,42.7086
-sounding_correlator_u6,setup_slack_ns,0.016354
-sounding_correlator_u6,synth_cells,74802
-sounding_correlator_u6,timed_endpoints,34963
-sounding_correlator_u6,wire_length_um,531532
+sounding_correlator_u6,power_mw,42.7719
+sounding_correlator_u6,setup_slack_ns,0.028866
+sounding_correlator_u6,synth_cells,74777
+sounding_correlator_u6,timed_endpoints,34998
+sounding_correlator_u6,wire_length_um,532253

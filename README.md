@@ -10,18 +10,16 @@ identical copies in a column; the register ring, a timing broadcast and the
 results chain run from copy to copy through twin pins on the north and south
 edges.
 
-![floorplan by unit](runs/019-units.png)
+![floorplan by unit](runs/026-units.png)
 
-The picture shows the final layout of release 1.2 (runs 019 and 020, the same
-databases; revision 2's layout with its spares and changed nets is
-`runs/021-eco.png`) with each cell coloured by its unit (`scripts/render_units.py`,
-`make unit-picture`). Subcarriers enter
-on the west edge into ingest, the reference generator and the 16 correlator
-lanes in the south-west. The channel accumulator's three RAMs stand in the
-north-west, and the operand buffer, the MAC units and their register files
-fill the east half above the notch. The results chain, the ring and the timing
-broadcast leave through the pin band at x = 76 to 94 um on the north and south
-edges.
+The picture shows the final layout of revision 2 as corrected (run 026; release
+1.2's is `runs/019-units.png`) with each cell coloured by its unit
+(`scripts/render_units.py`, `make rev2-unit-picture`). Subcarriers enter on the
+west edge into ingest, the reference generator and the 16 correlator lanes in
+the south-west. The channel accumulator's three RAMs stand in the north-west,
+and the operand buffer, the MAC units and their register files fill the east
+half above the notch. The results chain, the ring and the timing broadcast
+leave through the pin band at x = 76 to 94 um on the north and south edges.
 
 The specification is in `doc/`: the design plan, the interface, the review
 table and the integration notes. Run records are in `runs/` (`runs/table.csv`
@@ -29,44 +27,42 @@ lists every decisive run).
 
 ## Targets
 
-Figures from the release run of release 1.3, run 022 (`runs/022-release.rst`):
-`make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` on a clean clone of commit
-bf49429 with an empty build folder. Release 1.2 (level `sounding_correlator`)
-and revision 2 (level `sounding_correlator_rev2`) both gave SIGNOFF PASS with
-nothing open (`rebuilt` 5 of 5 on each), and the project checks pass on both.
-The table gives revision 2's figures; release 1.2's are the same but where the
-Release 1.3 section says otherwise. Revision 2's databases are byte for byte
-those of candidate run 021 (`runs/021-rev2-candidate.rst`), whose record holds
-the worst paths, the slack spread of the ECO and the pictures, and release
-1.2's are run 020's.
+Figures of revision 2 as corrected (level `sounding_correlator_rev2`), from run
+026 (`runs/026-rev2-corrected.rst`): its full layout built stage by stage in
+the project's folder from the flow inputs of commit 1b0eeb8, SIGNOFF PASS on
+the `--record` run with its views committed, and the project checks
+(`make rev2-project-checks`). It is not a release run: no `make signoff` of a
+clean checkout has been run on it. Release 1.3's figures (run 022) are in its
+section.
 
 | target (the specification's, or the project's where marked) | measured | run | met |
 |---|---|---|---|
-| core clock 1.0625 GHz, setup at SS and FF, func and shift, at least 10 ps | +15.2 ps at SS (func), +711.2 ps in shift | 022, sign-off slack and goals | yes |
-| hold at SS and FF, func and shift, at least 10 ps at FF | +18.6 ps at FF (func and shift), +44.8 ps at SS | 022, sign-off slack and goals | yes |
-| power at most 41.5 mW at TT, whole workload run | 40.51 mW (19.61 mW of it the SRAM estimates) | 022, sign-off power and goals | yes |
-| cell area at most 9,900 um2 | 9,846.4 um2 (73.7 um2 of it spare cells) | 022, sign-off placement and goals | yes |
-| clock insertion at most 350 ps at every corner | 317.5 ps at SS, 247.5 at TT, 210.5 at FF | 022, `make clock-report STAGE=9_final` | yes |
-| clock skew at the registers at most 45 ps at SS (project) | 44.4 ps at SS, 37.0 at TT, 33.1 at FF | 022, `make clock-branches STAGE=9_final` | yes |
-| clock slew at most 60 ps (TT) | 52.3 ps | 022, sign-off clocks | yes |
-| port skew within the budget (47.05 ps) | 16.2 ps at SS | 022, sign-off clocks | yes |
-| slew at most 320 ps | 297.2 ps at SS | 022, sign-off electrical | yes |
-| about 77,000 placed cells and eight SRAM macros at MAC_UNITS = 5 (the plan's Sizing section) | 76,414 placed cells (taps and fill aside, 711 spare cells among them), 68,827 synthesized; eight macros | 022, sign-off size | yes |
-| throughput 16 x U / 136 subcarriers a cycle, 625 M/s at MAC_UNITS = 5 | 625 M/s | 022, sign-off goals (bench capacity run) | yes |
-| outline frozen at 163.728 x 268.920 um (44,030 um2), 53% starting utilization | 44,030 um2; 52.7% at the floorplan | 022, sign-off goals, `make check-floorplan`, `make check-utilization` | yes |
-| routing clean, DRC, LVS | router markers 0, DRC 0, LVS clean | 022, sign-off routing, drc, lvs | yes |
-| static IR drop at most 2% per rail, fed at the M8 strap crossings | 1.34% (9.40 mV) at 40.5 mW | 022, sign-off ir | yes |
-| SLVT at most 28% of cells | 1.05% | 022, vt_share check | yes |
-| bench, coverage 90% of lines and branches | every bench run passes (12 runs with `missed`); 100% lines, 99.4% branches | 022, sign-off bench, coverage | yes |
-| mutants, 26 of 30 and 14 of 20 in control logic | 29 of 30 and 20 of 20; survivor 26 listed below | 022, sign-off mutants | yes |
-| equivalence, RTL against layout, gate-level bench | pass, with the spare cells in the layout and revision 2's logic on them | 022, sign-off equiv, rtl, gatesim | yes |
-| clock-domain crossings | 8 of 8 (7 of 7 in release 1.2; the status flop's crossing is new) | 022, sign-off crossings | yes |
-| Liberty views within 5 ps or 2% of block STA, built and committed | pass at SS, TT and FF (the committed `views/rev2`, from run 021, equal the ones run 022 built and are held to its arcs by `scripts/check_views.py`; release 1.2's `views` likewise) | 022, `make check-views` | yes |
-| four copies stamp in a column | 282 of 282 twin pins meet in drawn metal; notches empty; stripes aligned; no new DRC class at the abutments | 022, `make check-column-layout` | yes |
-| four copies timed flat (project) | every session passes at SS and FF, func and shift; 94 of 94 pairs at each abutment | 022, `make column-timing` | yes |
-| spare cells within 25 um of every placed cell, kept whole, tied, clocked and chained (project) | 79 sets, 34 cells of 10 sets used by the ECO; 21.7 um at worst over all spares, 35.3 um (AOI22) over the free ones | 022, `make check-spares` | yes |
-| timing broadcast, north pin to south pin, 3 cycles | 3 flops on every bit, and 3 cycles in every copy | 022, broadcast check, column test | yes |
-| scan: eight chains, shift through every chain | shift passes on 9_final | 022, `tests/scan/run.sh 9_final` | yes |
+| core clock 1.0625 GHz, setup at SS and FF, func and shift, at least 10 ps | +23.0 ps at SS (func), +714.1 ps in shift | 026, sign-off slack and goals | yes |
+| hold at SS and FF, func and shift, at least 10 ps at FF | +16.1 ps at FF (func and shift), +48.8 ps at SS | 026, sign-off slack and goals | yes |
+| power at most 41.5 mW at TT, whole workload run | 40.65 mW (19.60 mW of it the SRAM estimates) | 026, sign-off power and goals | yes |
+| cell area at most 9,900 um2 | 9,851.8 um2 (the spare sets included) | 026, sign-off placement and goals | yes |
+| clock insertion at most 350 ps at every corner | 322.1 ps at SS, 253.4 at TT, 216.9 at FF | 026, `make rev2-clock-report STAGE=9_final` | yes |
+| clock skew at the registers at most 45 ps at SS (project) | 41.9 ps at SS, 35.9 at TT, 34.5 at FF | 026, `make rev2-clock-branches STAGE=9_final` | yes |
+| clock slew at most 60 ps (TT) | 49.9 ps | 026, sign-off clocks | yes |
+| port skew within the budget (47.05 ps) | 17.7 ps at SS | 026, sign-off clocks | yes |
+| slew at most 320 ps | 278 ps at SS | 026, sign-off electrical | yes |
+| about 77,000 placed cells and eight SRAM macros at MAC_UNITS = 5 (the plan's Sizing section) | 76,228 placed cells (taps and fill aside, the spare sets among them), 68,631 synthesized; eight macros | 026, sign-off size | yes |
+| throughput 16 x U / 136 subcarriers a cycle, 625 M/s at MAC_UNITS = 5 | 625 M/s | 026, sign-off goals (bench capacity run) | yes |
+| outline frozen at 163.728 x 268.920 um (44,030 um2), 53% starting utilization | 44,030 um2; 56.36% of the L after routing | 026, sign-off goals, `make check-floorplan`, `make check-utilization` | yes |
+| routing clean, DRC, LVS | router markers 0, DRC 0, LVS clean | 026, sign-off routing, drc, lvs | yes |
+| static IR drop at most 2% per rail, fed at the M8 strap crossings | 1.36% (9.49 mV) at 40.6 mW | 026, sign-off ir | yes |
+| SLVT at most 28% of cells | 1.04% | 026, vt_share check | yes |
+| bench, coverage 90% of lines and branches | every bench run passes (12 runs, the corrections' cases among them); 100% lines, 99.4% branches | 026, sign-off bench, coverage | yes |
+| mutants, 26 of 30 and 14 of 20 in control logic | 29 of 30 and 20 of 20; survivor 26 as before | 026, sign-off mutants | yes |
+| planted faults (project's [[fault]] entries) | 10 of 10 fail the bench (revision 2's five and the corrections' five) | 026, sign-off faults | yes |
+| equivalence, RTL against layout, gate-level bench | pass | 026, sign-off equiv, rtl, gatesim | yes |
+| clock-domain crossings | 7 of 7 | 026, sign-off crossings | yes |
+| Liberty views within 5 ps or 2% of block STA, built and committed | pass at SS, TT and FF (`views/rev2` committed from run 026) | 026, `make rev2-check-views`, `rebuilt` 5 of 5 | yes |
+| four copies stamp in a column | 282 of 282 twin pins meet in drawn metal; notches empty; stripes aligned | 026, column_layout check | yes |
+| four copies timed flat (project) | every session passes at SS and FF, func and shift; 94 of 94 pairs at each abutment | 026, column_timing check | yes |
+| spare cells within 25 um of every placed cell, kept whole, tied, clocked and chained (project) | 80 sets; 22.5 um at worst (TIEHI) | 026, spares check | yes |
+| timing broadcast, north pin to south pin, 3 cycles | 3 flops on every bit, and 3 cycles in every copy | 026, broadcast check, column test | yes |
+| scan: eight chains, shift through every chain | shift passes on 9_final | 026, scan_shift check | yes |
 
 ## Derivative sounding_correlator_u6 (in progress)
 
@@ -85,35 +81,39 @@ flow runs in `build/u6/flow` with `flow/u6/config.mk`; every flow target of
 the block runs for it as `make u6-TARGET`. The design plan (Derivative with
 six MAC units), the interface and the integration notes describe it.
 
-First full pass, run 024 (`runs/024-u6-first-pass.rst`; trial synthesis,
-outline, placement and global route in run 023, `runs/023-u6-trial.rst`),
-built stage by stage in the project's folder from the flow inputs of commit
-4a332a4, views committed from it: SIGNOFF PASS on `sounding_correlator_u6`
-with every check (30 passed, `rebuilt` 5 of 5, `faults` 3 of 3, on the
-`--record` run that wrote its rows of `runs/signoff.csv`).
+Its current layout is run 027 (`runs/027-u6-corrected.rst`), with revision
+2's corrections (section "Revision 2, corrected"), built stage by stage in the
+project's folder from the flow inputs of commit 1b0eeb8, views committed from
+it: SIGNOFF PASS on `sounding_correlator_u6` with every check (30 passed,
+`rebuilt` 5 of 5, `faults` 8 of 8, on the `--record` run that wrote its rows
+of `runs/signoff.csv`). The first full pass was run 024
+(`runs/024-u6-first-pass.rst`; trial synthesis, outline, placement and global
+route in run 023, `runs/023-u6-trial.rst`).
 
-| figure | derivative, run 024 | limit or goal |
-|---|---|---|
-| setup at SS, func / shift | +16.4 / +708.0 ps | at least 10 ps |
-| hold at FF / SS | +15.4 / +40.7 ps | at least 10 ps at FF |
-| throughput, bench capacity run | 750 M/s | at least 750 M/s |
-| power at TT, workload run | 42.71 mW (21.11 mW of it SRAM estimates) | none yet |
-| cell area | 10,544.0 um2 | none yet |
-| placed and synthesized cells | 82,184 and 74,802 | about 82,000 planned |
-| die | 166.968 x 274.320 um, 45,802.7 um2; L of 39,382.0 um2 at 53.0% | frozen with the RTL, none yet |
-| utilization of the L, final (project) | 56.54% (cells, taps and macros) | 52% to 58% |
-| clock insertion at SS / TT / FF | 326.1 / 256.0 / 219.5 ps | at most 350 ps |
-| skew at the registers at SS (project) | 45.1 ps (sign-off's skew figure 43.4 ps) | at most 45 ps |
-| static IR drop | 1.553% (10.87 mV) | at most 2% |
-| router markers, DRC | 0, 0 | 0 |
-| lines, branches, mutants | 100%, 99.4%, 29 of 30 (survivor 26 as in the block) | 90%, 90% |
-| detailed route peak memory | 28.0 GB at 8 threads | 48 GB machine |
+| figure | derivative, run 027 | run 024 | limit or goal |
+|---|---|---|---|
+| setup at SS, func / shift | +28.9 / +707.2 ps | +16.4 / +708.0 ps | at least 10 ps |
+| hold at FF / SS | +15.1 / +37.4 ps | +15.4 / +40.7 ps | at least 10 ps at FF |
+| throughput, bench capacity run | 750 M/s | 750 M/s | at least 750 M/s |
+| power at TT, workload run | 42.77 mW (21.11 mW of it SRAM estimates) | 42.71 mW | none yet |
+| cell area | 10,569.5 um2 | 10,544.0 um2 | none yet |
+| placed and synthesized cells | 82,382 and 74,777 | 82,184 and 74,802 | about 82,000 planned |
+| die | 166.968 x 274.320 um, 45,802.7 um2; L of 39,382.0 um2 at 53.0% | the same | frozen with the RTL, none yet |
+| utilization of the L, final (project) | 56.60% (cells, taps and macros) | 56.54% | 52% to 58% |
+| clock insertion at SS / TT / FF (project) | 332.9 / 265.0 / 232.2 ps | 326.1 / 256.0 / 219.5 ps | at most 350 ps |
+| skew at the registers at SS (project) | 43.9 ps (sign-off's skew figure 40.7 ps) | 45.1 ps | at most 45 ps |
+| clock slew at TT | 59.3 ps | | at most 60 ps |
+| static IR drop | 1.550% (10.85 mV) | 1.553% | at most 2% |
+| router markers, DRC | 0, 0 | 0, 0 | 0 |
+| lines, branches, mutants | 100%, 99.4%, 29 of 30 (survivor 26 as in the block) | the same | 90%, 90% |
+| detailed route peak memory | 27.84 GB at 8 threads | 28.0 GB | 48 GB machine |
 
 The RTL is frozen by the plan's rule (placed setup +4.2 ps at SS, within 5%
 of the period, with its two classes and their causes named in run 024;
 insertion 335.1 ps and skew 40.3 ps at global route in run 023), and so is the
-outline above. The derivative's limits have no outline, power or area goal
-yet; they are to be added from these figures.
+outline above. The corrections of run 026 changed its RTL after the freeze,
+each for a failing test. The derivative's limits have no outline, power or
+area goal yet; they are to be added from these figures.
 
 How to build it: `make u6-tree`, `make u6-gds` (synthesis to GDS, about 60
 minutes at 8 threads), `make u6-views VIEWS_RUN=N`, `make u6-signoff` (sign-off
@@ -122,18 +122,19 @@ then the derivative, one after another.
 
 Open items of the derivative:
 
-- The derivative's skew at the registers reads 45.1 ps at SS after routing,
-  0.1 ps over the project's 45 ps (40.3 ps at global route); the project
-  check `clock_skew` stands open under its level-keyed row in signoff/pending.
-- Run 024 was built stage by stage in the project's folder, not by `make
-  signoff` from a clean checkout. Run 025 (`runs/025-signoff-three-levels.rst`),
-  `make signoff` on a clean clone, gave SIGNOFF PASS on release 1.2 (30 checks)
-  and revision 2 (32 checks), 21 project checks each, with their databases byte
-  for byte run 022's; its derivative level was still running at this landing and
-  was stopped, so the first complete `make signoff` of three levels (review row
-  D2) is still to come.
+- The derivative's skew at the registers read 45.1 ps at SS in run 024, over
+  the project's 45 ps; run 027 reads 43.9 ps and its project check passes, so
+  its pending row is gone. The margin is 1.1 ps, and the clock slew at TT is
+  0.7 ps under its limit.
+- Runs 024 and 027 were built stage by stage in the project's folder, not by
+  `make signoff` from a clean checkout. Run 025
+  (`runs/025-signoff-three-levels.rst`), `make signoff` on a clean clone, gave
+  SIGNOFF PASS on release 1.2 (30 checks) and on revision 2 as release 1.3's
+  ECO (32 checks), and its derivative level was stopped unfinished, so the
+  first complete `make signoff` of three levels (review row D2) is still to
+  come.
 - The derivative's limits carry no outline, power or cell-area goal yet; run
-  024 gives 45,802.7 um2, 42.71 mW and 10,544.0 um2 to set them from.
+  027 gives 45,802.7 um2, 42.77 mW and 10,569.5 um2 to set them from.
 - The derivative's bench and vectors are not locked; its bench is release 1.2's
   with `eco/rev2.patch` and three changed lines, and its vectors are made at
   build time by the tree's model.
@@ -148,15 +149,75 @@ Open items of the derivative:
 - A pending row keyed for the project's checks (`checks:LEVEL:NAME`) is read
   by `scripts/project_checks.sh`; whether `--release` bars such a row has not
   been tried.
-- `duplicates` on this work lists the design.json writer of `flow/u6.mk`
-  beside revision 2's in `flow/rev2.mk`; sharing it would change a file in
-  revision 2's tree key, so it is left as it is. The test scripts' reading of
-  the top and ID, listed too, is now one script (`tests/design_top.py`).
+- Revision 2 and the derivative now share one set of level rules
+  (`flow/levels.mk`), the design.json writer among them.
+
+## Revision 2, corrected (runs 026 and 027)
+
+Revision 2 of the block (level `sounding_correlator_rev2`, ID 0x5C0D_0502)
+and the derivative (`sounding_correlator_u6`, ID 0x5C0D_0602) carry five
+corrections of faults seen at their ports, each with a case in the revision's
+own bench that fails without it (run record 026):
+
+- an upstream packet of window w that passes in the cycles just before the
+  copy sees the start of w now releases the copy's own packet for w, and an
+  older packet of the same number does not;
+- window starts that come while the reset notice waits are answered, so the
+  copy below gets a packet for every start that it sees;
+- a window that ends in the cycle after its start, or whose only joining
+  channel joins in the cycle of the end, gets the right `empty` flag;
+- a ring reset clears the commit's data one ring edge after dropping the
+  request, so a core that leaves its own reset on the stale request takes the
+  committed set, never a cleared one;
+- the leakage engine's and the MAC units' assertions no longer compare across
+  a legal short core reset.
+
+The interface states the resulting rules (Windows, Results chain, Registers,
+Requests that meet). The change is in `eco/rev2.patch`, which the derivative's
+tree carries too; `tests/faults/mend_faults.py` writes a fault patch for each
+correction, and both levels list them under `[[fault]]`. The spare cells
+cannot carry the corrections, so revision 2 is now laid out in full by the
+block's own flow settings, with release 1.2's outline, pins, macros and
+constraints (`make rev2-gds`, build/rev2/flow). Release 1.2, whose tree and
+bench are locked, keeps the faults; it stays a level of its own.
+
+| figure | revision 2, run 026 | release 1.3, run 022 | derivative, run 027 |
+|---|---|---|---|
+| layout | full, the block's flow settings | release 1.2's with a metal-only ECO | full, the derivative's settings |
+| setup at SS / hold at FF | +23.0 / +16.1 ps | +15.2 / +18.6 ps | +28.9 / +15.1 ps |
+| power at TT | 40.65 mW | 40.51 mW | 42.77 mW |
+| cell area | 9,851.8 um2 | 9,846.4 um2 | 10,569.5 um2 |
+| bench, planted faults | 16 of 16, 10 of 10 | 16 of 16, 5 of 5 | 16 of 16, 8 of 8 |
+| verdict | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 30 checks |
+| project checks | 21 passed | 21 passed | 21 passed |
+
+Open items of the corrections:
+
+- A start that the chain head loses with four packets owed gives the copy
+  below no release until the head's next packet, of a later window, so after
+  the last window of a sounding that copy's packet waits for the next
+  sounding. The interface states this case; it is not changed.
+- The status handshake has the commit's cause in the other direction: a core
+  reset lets the status word change while the ring may still see the request
+  from before the reset, and a core reset shorter than a ring cycle can pass
+  the ring's synchronizer unseen, so a STATUS read around such a reset may
+  show a word that mixes bits from before and after it. Found by reading the
+  RTL; not mended and not simulated.
+- Release 1.2 keeps the five faults, since its tree and bench are locked, and
+  a column should not mix it with revision 2 (integration notes, Revision 2).
+- The IDs stay 0x5C0D_0502 and 0x5C0D_0602, so software cannot tell a
+  corrected copy from a release 1.3 one by the ID.
+- Neither level has had a `make signoff` of a clean checkout or a
+  `--release` run with the corrections; runs 026 and 027 were built stage by
+  stage in the project's folder.
+- The model still refuses to write a window start before the reset notice
+  has left (its stimulus rule), so the vectors do not reach the starts that
+  the corrected copy now answers; the bench's own cases do.
 
 ## Release 1.3
 
-Release 1.3 carries revision 2 of the function, made as a metal-only ECO on
-release 1.2's final database: ID reads 0x5C0D_0502 and STATUS bit 4 is
+Release 1.3 (commit bf49429) carried revision 2 of the function before its
+corrections, made as a metal-only ECO on release 1.2's final database: ID reads 0x5C0D_0502 and STATUS bit 4 is
 `window_missed`, set by a dropped or lost window start and cleared by the
 taking of a configuration or a core reset (the interface's Registers section).
 Ports, pins, packets, the results chain, the timing broadcast and the
@@ -169,8 +230,8 @@ spares by place and pin access, wires 34 spare cells of 10 sets into the
 database (`eco/rev2_gates.tsv`, `eco/rev2_slots.tsv`), and routes the 77 changed
 nets on M2 to M4 with every other wire held; the flow's final stage then writes
 the ECO'd database, netlist, SPEF and SDC in `build/rev2/flow`. The design plan
-gives the logic, the spares, the tapped nets with their slack, and the masks
-(section Revision 2 on spare cells). Its sign-off is
+of that commit gives the logic, the spares, the tapped nets with their slack,
+and the masks (section Revision 2 on spare cells). Its sign-off was
 `signoff/sounding_correlator_rev2.toml` (level `sounding_correlator_rev2`),
 with the same locked limits, a `[frozen]` table from release 1.2's final
 database (cells, ports, pins, pin order, outline, clock tree, and the masks V4
@@ -182,8 +243,7 @@ Release 1.3 is the tree of commit bf49429. Its release run, run 022
 SIGNOFF_ARGS=--release` on a fresh clone beside the project's folder with an
 empty build folder: SIGNOFF PASS on `sounding_correlator` (30 checks) and on
 `sounding_correlator_rev2` (32 checks, `frozen` 16 of 16, goals 11 of 11,
-faults 5 of 5), with nothing open, and the project checks pass on both. The
-commits after bf49429 change only documents and run records.
+faults 5 of 5), with nothing open, and the project checks pass on both.
 
 Candidate run 021 (`runs/021-rev2-candidate.rst`), `make rev2-signoff
 NUM_THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of b73c2f8 whose base
@@ -205,16 +265,18 @@ committed (beb3137).
 | spares used | | 34 cells of 10 sets (4 flops, 30 gates) |
 | ECO router | | 270 s detailed route, 0 markers |
 
-How to rebuild it: `make rev2-tree rev2-synth rev2-eco rev2-views` after
-`make gds`, or `make signoff`, which signs off release 1.2 and then revision 2
-(`make rev2-signoff` for revision 2 alone on a built base).
+Release 1.3's ECO ran in the build up to commit 8e7bd73: there, `make
+rev2-tree rev2-synth rev2-eco rev2-views` after `make gds` rebuilt it. Its
+scripts (`flow/eco_rev2.mk`, `scripts/eco_rev2.py`, `flow/metal_eco*.tcl`,
+`eco/rev2_gates.tsv`, `eco/rev2_slots.tsv`) stay in the tree, outside the
+build and CI, since revision 2 is now laid out in full (section "Revision 2,
+corrected").
 
-Delivered: revision 2's LEF abstract, Liberty models at SS, TT and FF and pin
-order under `views/rev2`, each opening with a line naming run 021 and held by
-sign-off to the ones just built (`[[rebuilt]]` of the revision 2
-configuration). The LEF and the pin order equal release 1.2's beyond that
-line, and the Liberty arcs move by 0.6 ps at most (integration notes,
-Revision 2).
+Release 1.3 delivered revision 2's LEF abstract, Liberty models at SS, TT and
+FF and pin order from run 021 under `views/rev2`. Their LEF and pin order
+equalled release 1.2's beyond the first line, and their Liberty arcs moved by
+0.6 ps at most from release 1.2's. The corrected revision 2 replaces them with
+views of its own layout.
 
 Open items of release 1.3, each with its reason:
 
@@ -483,8 +545,14 @@ Done:
   sources, trial synthesis and outline (run 023), and its first full pass with
   SIGNOFF PASS and the RTL frozen (run 024); closure and its release follow.
 
-Open: the items under "Derivative sounding_correlator_u6", "Release 1.3" and
-"Release 1.2" above.
+- Revision 2 corrected: five faults at the ports mended in revision 2 and the
+  derivative, each with a bench case that fails without it and a planted
+  fault; revision 2 laid out in full by the block's flow (run 026) and the
+  derivative again (run 027), both SIGNOFF PASS; revision 2's planted faults
+  back in CI; the interface's gaps and false sentences closed.
+
+Open: the items under "Derivative sounding_correlator_u6", "Revision 2,
+corrected", "Release 1.3" and "Release 1.2" above.
 
 The RTL is **frozen** (see "RTL freeze" below). After the freeze an RTL
 change needs a reason from a report, a review or a failing test.
@@ -514,7 +582,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, and the `signoff`
 command, which is the project's sign-off. Only its verdict SIGNOFF PASS signs
 the design off.
 
-    bash .ci/run                 # the test command: lock, model, benches of the three levels, early sign-off of release 1.2 and revision 2 on their netlists, the derivative's flow to global placement with its floorplan, spare, broadcast, SLVT and scan checks and early sign-off, its coverage, mutants and faults
+    bash .ci/run                 # the test command: lock, model, benches of the three levels, revision 2's planted faults, early sign-off of release 1.2 and revision 2 on their netlists, the derivative's flow to global placement with its floorplan, spare, broadcast, SLVT and scan checks and early sign-off, its coverage, mutants and faults (about 25 minutes)
     make gds                     # synthesis to the final database and GDS (build/flow), about 49 minutes on 8 threads (run 020)
     make views                   # GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order
     make check-column-layout     # four copies of the final GDS stamped in a column
@@ -533,13 +601,9 @@ the design off.
     make eco-trial               # trial metal-only ECO on a copy of the final database (flow/eco_trial.mk)
     make spare-picture           # spare sets over the units (build/flow/reports/spares.png)
     make rev2-tree               # release 1.2's sources with eco/rev2.patch applied, in build/rev2/tree
-    make rev2-synth              # the patched RTL through the flow's synthesis (build/rev2/flow/1_synth.v)
-    make rev2-eco                # revision 2 as a metal-only ECO on build/flow/9_final.odb: database, SPEF, netlist and GDS in build/rev2/flow
+    make rev2-gds                # revision 2 from synthesis to GDS in build/rev2/flow (any flow target: make rev2-TARGET)
     make rev2-views              # revision 2's views (build/rev2/flow/views)
     make rev2-signoff            # revision 2's sign-off (signoff/sounding_correlator_rev2.toml) and its project checks
-    make rev2-spread             # slack of every endpoint before and after the ECO, by class
-    make rev2-taps               # base slack at SS and FF through every net that the ECO taps
-    make rev2-picture            # the ECO'd layout with its spares and changed nets (build/rev2/flow/reports/eco.png)
     python3 -m pytest tests/test_model.py
     tests/column/run.sh          # four copies in a column
 

@@ -31,7 +31,7 @@ faults = {
     edit("rtl/leakage_engine.sv", [("disable iff (reset || |reset_history) leakage_read_valid", "disable iff (reset) leakage_read_valid")])]),
 }
 for fault, (title, files) in faults.items():
-    lines = [title + "\n"]
+    lines = [f"{title} (written by tests/faults/mend_faults.py)\n"]
     for name, text, new in files:
         path = f"build/{level}/tree/{name}"
         lines += difflib.unified_diff(text.splitlines(True), new.splitlines(True), f"a/{path}", f"b/{path}", n=3)

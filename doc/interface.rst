@@ -318,7 +318,8 @@ number, from before the start before w, never does. A notice counts from the
 cycle in which the copy forwards it, not from the one in which ``result_in``
 takes it. A packet cut above releases nothing. Every start that a copy sees
 gives a packet from it unless it is lost, and a copy that was in reset at a
-start sends its notice after the copy below has seen it. A start that the copy
+start has its notice forwarded below no earlier than the cycle in which the
+copy below sees that start. A start that the copy
 above lost with four packets owed is released only by that copy's next packet,
 of a later window.
 

@@ -582,7 +582,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, and the `signoff`
 command, which is the project's sign-off. Only its verdict SIGNOFF PASS signs
 the design off.
 
-    bash .ci/run                 # the test command: lock, model, benches of the three levels, revision 2's planted faults, early sign-off of release 1.2 and revision 2 on their netlists, the derivative's flow to global placement with its floorplan, spare, broadcast, SLVT and scan checks and early sign-off, its coverage, mutants and faults (about 25 minutes)
+    bash .ci/run                 # the test command: lock, model, benches of the three levels, revision 2's planted faults, early sign-off of release 1.2 and revision 2 on their netlists, the derivative's flow to global placement with its floorplan, spare, broadcast, SLVT and scan checks and early sign-off, its coverage, mutants and faults (23 minutes on commit 4d4d612)
     make gds                     # synthesis to the final database and GDS (build/flow), about 49 minutes on 8 threads (run 020)
     make views                   # GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order
     make check-column-layout     # four copies of the final GDS stamped in a column

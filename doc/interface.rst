@@ -180,7 +180,8 @@ that never joins contributes nothing. A window end closes the open window.
 A window end when no window is open is ignored.
 
 A window start that is not accepted still owes a packet. Every window start
-that a copy sees gives exactly one packet from it:
+that a copy sees gives exactly one packet from it, unless a later start takes
+its place:
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +196,9 @@ that a copy sees gives exactly one packet from it:
    * - a window open, or the own data packet not yet sent
      - header only, flag ``dropped``
    * - four packets already owed (the open window's own packet included)
-     - none; flag ``lost`` is set in the next header formed after the loss,
-       as the counts are
+     - as in the rows above, in place of the newest owed header-only packet,
+       whose start then gives none (it is lost); flag ``lost`` is set in the
+       next header formed after the loss, as the counts are
 
 Packets leave in the order of their window starts. An own packet counts as
 sent once its last word is in the copy's two-word output buffer, so up to two
@@ -319,9 +321,10 @@ cycle in which the copy forwards it, not from the one in which ``result_in``
 takes it. A packet cut above releases nothing. Every start that a copy sees
 gives a packet from it unless it is lost, and a copy that was in reset at a
 start has its notice forwarded below no earlier than the cycle in which the
-copy below sees that start. A start that the copy
-above lost with four packets owed is released only by that copy's next packet,
-of a later window.
+copy below sees that start. A start that the copy above lost is released by
+that copy's packet for the start that took its place, which is later and comes
+next, since the newest start that a copy has seen always has a packet owed
+(Windows). The packet being sent and the data packet are never the ones lost.
 
 Between packets, an own packet that may be sent goes ahead of the next
 upstream packet. Once the header of a data packet has left, its remaining
@@ -526,7 +529,7 @@ Registers
      - 0x0000_0002
      - 0 ``core_in_reset``; 1 ``reload``; 2 ``configured``; 3 ``window_open``;
        4 ``window_missed`` (revision 2; revision 1 read 0 here); 15:8 number of
-       the last window start seen (a lost one included)
+       the last window start seen
    * - 0x10 to 0x1F
      - SEED0 to SEED15
      - read, write
@@ -565,8 +568,8 @@ that meet). Ports, pins, packets, the timing broadcast and the throughput are th
 controller tells the revisions apart by ID bits 7:0.
 
 ``window_missed`` (revision 2) becomes 1 when the core answers a window start with a
-``dropped`` header-only packet, or loses a window start because four packets are owed (the
-last two rows of the table in Windows). It stays 1 until the core next takes a configuration
+``dropped`` header-only packet, or finds four packets owed, so that an earlier start is lost
+(the last two rows of the table in Windows). It stays 1 until the core next takes a configuration
 from a commit, or until a core reset. It reaches STATUS through the status handshake like the
 other bits, and can follow the window number of its start by one status update, because the
 core moves the number one core cycle before the bit. While the core is in reset STATUS reads
@@ -576,7 +579,7 @@ again. A ring reset alone keeps it, as it keeps the other STATUS bits.
 The core takes a configuration through a synchronizer, so the core cycle of the taking is not
 fixed at the ports. Let E be the rising edge of ``ring_clk`` that follows the one which samples
 the seventh byte of a COMMIT write that sends a configuration (the edge at which COMMIT.busy
-becomes 1). For a window start that is dropped or lost, with its command on ``timing_in`` at a
+becomes 1). For a window start that is dropped or finds four packets owed, with its command on ``timing_in`` at a
 rising edge of ``core_clk``:
 
 .. list-table::
@@ -591,7 +594,7 @@ rising edge of ``core_clk``:
    * - 3 core cycles after E or later
      - 1
 
-A window start with no drop or loss does not change the bit. The same window holds for every
+Any other window start does not change the bit. The same window holds for every
 part of the set, which the core takes in one core cycle: CONTROL, the pending seeds, codes and
 INJECT, and ``configured``.
 
@@ -644,7 +647,8 @@ Afterwards the core clears the leakage memories in 64 cycles, discards
 upstream words until a first word, sends a reset notice, and answers window
 starts with ``not_configured`` until it has taken a new configuration. A
 window start on ``timing_in`` up to 64 core cycles after the core leaves reset
-is answered ``not_configured``.
+is answered ``not_configured``. A window start taken on ``timing_in`` at the
+edge on which the core leaves reset is seen, and one taken earlier is not.
 STATUS shows ``reload``. The timing broadcast keeps passing through.
 
 A ring reset alone clears the ring registers and any request in flight.

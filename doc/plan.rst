@@ -523,7 +523,7 @@ The missed window bit
 The ``missed`` run of revision 2's bench (in ``eco/rev2.patch``) checks its ID and every way that STATUS bit 4
 (``window_missed``) can change. Dropped starts set it, both in an open window
 and with the own packet of a closed window still held. A commit clears it, and
-a start lost with four packets owed sets it again. It must survive a ring
+a start that finds four packets owed sets it again. It must survive a ring
 reset, read in the first ring cycle after the release. Around the taking of a
 configuration the run computes E from its own ring timing (the COMMIT write's
 seventh byte is sampled at ring edge 7 of the packet, so E is edge 8) and

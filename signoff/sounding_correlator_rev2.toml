@@ -123,3 +123,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/rev2_assertion_across_reset.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rev2_newest_start_lost.patch"
+fails = "bench"

@@ -121,3 +121,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/u6_assertion_across_reset.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/u6_newest_start_lost.patch"
+fails = "bench"

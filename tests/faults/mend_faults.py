@@ -1,4 +1,4 @@
-"""Writes tests/faults/LEVEL_*.patch for the five corrections of revision 2: each patch undoes one
+"""Writes tests/faults/LEVEL_*.patch for the six corrections of revision 2: each patch undoes one
 of them in build/LEVEL/tree (LEVEL rev2 or u6; make rev2-tree or u6-tree first).
 
     python3 tests/faults/mend_faults.py rev2 tests/faults
@@ -27,6 +27,11 @@ faults = {
     edit("rtl/window_control.sv", [("      if (window_close)\n        data_empty <= !any_joined;", "      if (close_now)\n        data_empty <= !any_joined;")])]),
   "commit_cleared_with_request": ("deliberate test bug: a ring reset clears the commit's data on the edge that drops the request", [
     edit("rtl/ring_node.sv", [("    if (reset && reset_held) begin", "    if (reset) begin")])]),
+  "newest_start_lost": ("deliberate test bug: a start that finds four packets owed is lost itself and gives up no older one", [
+    edit("rtl/window_control.sv", [("  assign start_accepted = start_seen && ready_for_data", "  assign start_accepted = start_seen && !queue_full && ready_for_data"),
+                                   ("  assign give_up = start_seen && queue_full;", "  assign give_up = 1'b0;"),
+                                   ("      owed_count <= push_index + 3'(start_seen);", "      owed_count <= push_index + 3'(start_seen && !queue_full);"),
+                                   ("      if (start_seen && push_index == 3'(i)) begin", "      if (start_seen && !queue_full && push_index == 3'(i)) begin")])]),
   "assertion_across_reset": ("deliberate test bug: the read-latency assertion compares across a reset", [
     edit("rtl/leakage_engine.sv", [("disable iff (reset || |reset_history) leakage_read_valid", "disable iff (reset) leakage_read_valid")])]),
 }

@@ -196,9 +196,10 @@ its place:
    * - a window open, or the own data packet not yet sent
      - header only, flag ``dropped``
    * - four packets already owed (the open window's own packet included)
-     - as in the rows above, in place of the newest owed header-only packet,
-       whose start then gives none (it is lost); flag ``lost`` is set in the
-       next header formed after the loss, as the counts are
+     - as in the rows above, in place of the newest owed ``dropped`` or
+       ``not_configured`` packet, whose start then gives none (it is lost);
+       flag ``lost`` is set in the next header formed after the loss, as the
+       counts are
 
 Packets leave in the order of their window starts. An own packet counts as
 sent once its last word is in the copy's two-word output buffer, so up to two
@@ -323,8 +324,9 @@ gives a packet from it unless it is lost, and a copy that was in reset at a
 start has its notice forwarded below no earlier than the cycle in which the
 copy below sees that start. A start that the copy above lost is released by
 that copy's packet for the start that took its place, which is later and comes
-next, since the newest start that a copy has seen always has a packet owed
-(Windows). The packet being sent and the data packet are never the ones lost.
+next, since the newest start that a copy has seen always has its packet owed
+or sent (Windows). The packet being sent and the data packet, empty or not,
+are never the ones lost.
 
 Between packets, an own packet that may be sent goes ahead of the next
 upstream packet. Once the header of a data packet has left, its remaining

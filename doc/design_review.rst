@@ -295,8 +295,9 @@ covering test does not exist yet, the row says so.
        the taking removed, the ring copy cleared by the ring reset instead of
        a core reset, and the old revision value.
      - ``faults`` of ``sounding_correlator_rev2`` in CI at every landing
-       (step ``rev2_bench``), in runs 021 and 022 (5 of 5) and in run 026
-       (10 of 10 with the corrections' five)
+       (step ``rev2_bench``), in runs 021 and 022 (5 of 5), in run 026
+       (10 of 10 with the corrections' five) and in run 028 (11 of 11 with
+       the corrections' six)
    * - M2
      - A ring-side copy cleared by the ring reset keeps bit 4 through a core
        reset, since ``status_value`` clears only on ``core_in_reset``, and a
@@ -371,7 +372,8 @@ covering test does not exist yet, the row says so.
        one after another, release 1.2's route 26.66 GB; its derivative level
        did not finish); runs 026 and 027 (revision 2 and the derivative side
        by side to global route, their detailed routes one after the other at
-       26.74 and 27.84 GB); a complete ``make signoff`` of three levels: open
+       26.74 and 27.84 GB); runs 028 and 029 the same way (26.57 and 27.96
+       GB); a complete ``make signoff`` of three levels: open
    * - D3
      - Making the checked-in model take ``MAC_UNITS`` as a setting moves lines
        that ``eco/rev2.patch`` patches, and ``make rev2-tree`` refuses any

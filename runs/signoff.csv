@@ -14,19 +14,19 @@ sounding_correlator,synth_cells,68827
 sounding_correlator,timed_endpoints,33515
 sounding_correlator,wire_length_um,486219
 sounding_correlator_rev2,bench_throughput_msps,625
-sounding_correlator_rev2,cell_area_um2,9851.76
+sounding_correlator_rev2,cell_area_um2,9850.79
 sounding_correlator_rev2,core_area_um2,43099.9
 sounding_correlator_rev2,die_area_um2,44029.7
 sounding_correlator_rev2,excepted_endpoints,1130
 sounding_correlator_rev2,exceptions,11
-sounding_correlator_rev2,hold_slack_ns,0.016105
+sounding_correlator_rev2,hold_slack_ns,0.015956
 sounding_correlator_rev2,max_delays_ns,0.941
 sounding_correlator_rev2,period_ns,0.941
-sounding_correlator_rev2,power_mw,40.6474
-sounding_correlator_rev2,setup_slack_ns,0.023047
-sounding_correlator_rev2,synth_cells,68631
-sounding_correlator_rev2,timed_endpoints,33568
-sounding_correlator_rev2,wire_length_um,487457
+sounding_correlator_rev2,power_mw,40.6691
+sounding_correlator_rev2,setup_slack_ns,0.020519
+sounding_correlator_rev2,synth_cells,68700
+sounding_correlator_rev2,timed_endpoints,33576
+sounding_correlator_rev2,wire_length_um,489716
 sounding_correlator_u6,bench_throughput_msps,750
 sounding_correlator_u6,cell_area_um2,10569.5
 sounding_correlator_u6,core_area_um2,44854.1

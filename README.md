@@ -10,9 +10,9 @@ identical copies in a column; the register ring, a timing broadcast and the
 results chain run from copy to copy through twin pins on the north and south
 edges.
 
-![floorplan by unit](runs/026-units.png)
+![floorplan by unit](runs/028-units.png)
 
-The picture shows the final layout of revision 2 as corrected (run 026; release
+The picture shows the final layout of revision 2 as corrected (run 028; release
 1.2's is `runs/019-units.png`) with each cell coloured by its unit
 (`scripts/render_units.py`, `make rev2-unit-picture`). Subcarriers enter on the
 west edge into ingest, the reference generator and the 16 correlator lanes in
@@ -28,8 +28,8 @@ lists every decisive run).
 ## Targets
 
 Figures of revision 2 as corrected (level `sounding_correlator_rev2`), from run
-026 (`runs/026-rev2-corrected.rst`): its full layout built stage by stage in
-the project's folder from the flow inputs of commit 1b0eeb8, SIGNOFF PASS on
+028 (`runs/028-rev2-lost-start.rst`): its full layout built stage by stage in
+the project's folder from the flow inputs of commit 8923fab, SIGNOFF PASS on
 the `--record` run with its views committed, and the project checks
 (`make rev2-project-checks`). It is not a release run: no `make signoff` of a
 clean checkout has been run on it. Release 1.3's figures (run 022) are in its
@@ -37,32 +37,32 @@ section.
 
 | target (the specification's, or the project's where marked) | measured | run | met |
 |---|---|---|---|
-| core clock 1.0625 GHz, setup at SS and FF, func and shift, at least 10 ps | +23.0 ps at SS (func), +714.1 ps in shift | 026, sign-off slack and goals | yes |
-| hold at SS and FF, func and shift, at least 10 ps at FF | +16.1 ps at FF (func and shift), +48.8 ps at SS | 026, sign-off slack and goals | yes |
-| power at most 41.5 mW at TT, whole workload run | 40.65 mW (19.60 mW of it the SRAM estimates) | 026, sign-off power and goals | yes |
-| cell area at most 9,900 um2 | 9,851.8 um2 (the spare sets included) | 026, sign-off placement and goals | yes |
-| clock insertion at most 350 ps at every corner | 322.1 ps at SS, 253.4 at TT, 216.9 at FF | 026, `make rev2-clock-report STAGE=9_final` | yes |
-| clock skew at the registers at most 45 ps at SS (project) | 41.9 ps at SS, 35.9 at TT, 34.5 at FF | 026, `make rev2-clock-branches STAGE=9_final` | yes |
-| clock slew at most 60 ps (TT) | 49.9 ps | 026, sign-off clocks | yes |
-| port skew within the budget (47.05 ps) | 17.7 ps at SS | 026, sign-off clocks | yes |
-| slew at most 320 ps | 278 ps at SS | 026, sign-off electrical | yes |
-| about 77,000 placed cells and eight SRAM macros at MAC_UNITS = 5 (the plan's Sizing section) | 76,228 placed cells (taps and fill aside, the spare sets among them), 68,631 synthesized; eight macros | 026, sign-off size | yes |
-| throughput 16 x U / 136 subcarriers a cycle, 625 M/s at MAC_UNITS = 5 | 625 M/s | 026, sign-off goals (bench capacity run) | yes |
-| outline frozen at 163.728 x 268.920 um (44,030 um2), 53% starting utilization | 44,030 um2; 56.36% of the L after routing | 026, sign-off goals, `make check-floorplan`, `make check-utilization` | yes |
-| routing clean, DRC, LVS | router markers 0, DRC 0, LVS clean | 026, sign-off routing, drc, lvs | yes |
-| static IR drop at most 2% per rail, fed at the M8 strap crossings | 1.36% (9.49 mV) at 40.6 mW | 026, sign-off ir | yes |
-| SLVT at most 28% of cells | 1.04% | 026, vt_share check | yes |
-| bench, coverage 90% of lines and branches | every bench run passes (12 runs, the corrections' cases among them); 100% lines, 99.4% branches | 026, sign-off bench, coverage | yes |
-| mutants, 26 of 30 and 14 of 20 in control logic | 29 of 30 and 20 of 20; survivor 26 as before | 026, sign-off mutants | yes |
-| planted faults (project's [[fault]] entries) | 10 of 10 fail the bench (revision 2's five and the corrections' five) | 026, sign-off faults | yes |
-| equivalence, RTL against layout, gate-level bench | pass | 026, sign-off equiv, rtl, gatesim | yes |
-| clock-domain crossings | 7 of 7 | 026, sign-off crossings | yes |
-| Liberty views within 5 ps or 2% of block STA, built and committed | pass at SS, TT and FF (`views/rev2` committed from run 026) | 026, `make rev2-check-views`, `rebuilt` 5 of 5 | yes |
-| four copies stamp in a column | 282 of 282 twin pins meet in drawn metal; notches empty; stripes aligned | 026, column_layout check | yes |
-| four copies timed flat (project) | every session passes at SS and FF, func and shift; 94 of 94 pairs at each abutment | 026, column_timing check | yes |
-| spare cells within 25 um of every placed cell, kept whole, tied, clocked and chained (project) | 80 sets; 22.5 um at worst (TIEHI) | 026, spares check | yes |
-| timing broadcast, north pin to south pin, 3 cycles | 3 flops on every bit, and 3 cycles in every copy | 026, broadcast check, column test | yes |
-| scan: eight chains, shift through every chain | shift passes on 9_final | 026, scan_shift check | yes |
+| core clock 1.0625 GHz, setup at SS and FF, func and shift, at least 10 ps | +20.5 ps at SS (func), +730.9 ps in shift | 028, sign-off slack and goals | yes |
+| hold at SS and FF, func and shift, at least 10 ps at FF | +16.0 ps at FF (func and shift), +28.1 ps at SS | 028, sign-off slack and goals | yes |
+| power at most 41.5 mW at TT, whole workload run | 40.67 mW (19.60 mW of it the SRAM estimates) | 028, sign-off power and goals | yes |
+| cell area at most 9,900 um2 | 9,850.8 um2 (the spare sets included) | 028, sign-off placement and goals | yes |
+| clock insertion at most 350 ps at every corner | 316.2 ps at SS, 246.7 at TT, 213.2 at FF | 028, `make rev2-clock-report STAGE=9_final` | yes |
+| clock skew at the registers at most 45 ps at SS (project) | 37.9 ps at SS, 31.7 at TT, 32.4 at FF | 028, `make rev2-clock-branches STAGE=9_final` | yes |
+| clock slew at most 60 ps (TT) | 43.0 ps | 028, sign-off clocks | yes |
+| port skew within the budget (47.05 ps) | 14.6 ps at SS | 028, sign-off clocks | yes |
+| slew at most 320 ps | 274 ps at SS | 028, sign-off electrical | yes |
+| about 77,000 placed cells and eight SRAM macros at MAC_UNITS = 5 (the plan's Sizing section) | 76,140 placed cells (taps and fill aside, the spare sets among them), 68,700 synthesized; eight macros | 028, sign-off size | yes |
+| throughput 16 x U / 136 subcarriers a cycle, 625 M/s at MAC_UNITS = 5 | 625 M/s | 028, sign-off goals (bench capacity run) | yes |
+| outline frozen at 163.728 x 268.920 um (44,030 um2), 53% starting utilization | 44,030 um2; 56.36% of the L after routing | 028, sign-off goals, `make check-floorplan`, `make check-utilization` | yes |
+| routing clean, DRC, LVS | router markers 0, DRC 0, LVS clean | 028, sign-off routing, drc, lvs | yes |
+| static IR drop at most 2% per rail, fed at the M8 strap crossings | 1.35% (9.43 mV, VSS) at 40.7 mW | 028, sign-off ir | yes |
+| SLVT at most 28% of cells | 1.02% | 028, vt_share check | yes |
+| bench, coverage 90% of lines and branches | every bench run passes (12 runs, the corrections' cases among them); 100% lines, 99.4% branches | 028, sign-off bench, coverage | yes |
+| mutants, 26 of 30 and 14 of 20 in control logic | 29 of 30 and 20 of 20; survivor 26 as before | 028, sign-off mutants | yes |
+| planted faults (project's [[fault]] entries) | 11 of 11 fail the bench (revision 2's five and the corrections' six) | 028, sign-off faults | yes |
+| equivalence, RTL against layout, gate-level bench | pass | 028, sign-off equiv, rtl, gatesim | yes |
+| clock-domain crossings | 7 of 7 | 028, sign-off crossings | yes |
+| Liberty views within 5 ps or 2% of block STA, built and committed | pass at SS, TT and FF (`views/rev2` committed from run 028) | 028, `make rev2-check-views`, `rebuilt` 5 of 5 | yes |
+| four copies stamp in a column | 282 of 282 twin pins meet in drawn metal; notches empty; stripes aligned | 028, column_layout check | yes |
+| four copies timed flat (project) | every session passes at SS and FF, func and shift; 94 of 94 pairs at each abutment | 028, column_timing check | yes |
+| spare cells within 25 um of every placed cell, kept whole, tied, clocked and chained (project) | 84 sets; 21.0 um at worst (NOR2 and TIELO) | 028, spares check | yes |
+| timing broadcast, north pin to south pin, 3 cycles | 3 flops on every bit, and 3 cycles in every copy | 028, broadcast check, column test | yes |
+| scan: eight chains, shift through every chain | shift passes on 9_final | 028, scan_shift check | yes |
 
 ## Derivative sounding_correlator_u6 (in progress)
 
@@ -152,12 +152,12 @@ Open items of the derivative:
 - Revision 2 and the derivative now share one set of level rules
   (`flow/levels.mk`), the design.json writer among them.
 
-## Revision 2, corrected (runs 026 and 027)
+## Revision 2, corrected (runs 028 and 029)
 
 Revision 2 of the block (level `sounding_correlator_rev2`, ID 0x5C0D_0502)
-and the derivative (`sounding_correlator_u6`, ID 0x5C0D_0602) carry five
+and the derivative (`sounding_correlator_u6`, ID 0x5C0D_0602) carry six
 corrections of faults seen at their ports, each with a case in the revision's
-own bench that fails without it (run record 026):
+own bench that fails without it (run records 026 and 028):
 
 - an upstream packet of window w that passes in the cycles just before the
   copy sees the start of w now releases the copy's own packet for w, and an
@@ -170,15 +170,20 @@ own bench that fails without it (run record 026):
   request, so a core that leaves its own reset on the stale request takes the
   committed set, never a cleared one;
 - the leakage engine's and the MAC units' assertions no longer compare across
-  a legal short core reset.
+  a legal short core reset;
+- a window start that finds four packets owed takes the place of the newest
+  owed `dropped` or `not_configured` packet, and that older start is the one
+  lost, so the newest start always has a packet and a copy below that
+  answered a start lost above is released by the packet that took its place.
 
 The interface states the resulting rules (Windows, Results chain, Registers,
 Requests that meet). The change is in `eco/rev2.patch`, which the derivative's
 tree carries too; `tests/faults/mend_faults.py` writes a fault patch for each
 correction, and both levels list them under `[[fault]]`. The spare cells
-cannot carry the corrections, so revision 2 is now laid out in full by the
+cannot carry the corrections, so revision 2 is laid out in full by the
 block's own flow settings, with release 1.2's outline, pins, macros and
-constraints (`make rev2-gds`, build/rev2/flow). Release 1.2, whose tree and
+constraints (`make rev2-gds`, build/rev2/flow). Runs 026 and 027 laid out the
+first five; runs 028 and 029 carry all six. Release 1.2, whose tree and
 bench are locked, keeps the faults; it stays a level of its own.
 
 | figure | revision 2, run 026 | release 1.3, run 022 | derivative, run 027 |
@@ -193,10 +198,6 @@ bench are locked, keeps the faults; it stays a level of its own.
 
 Open items of the corrections:
 
-- A start that the chain head loses with four packets owed gives the copy
-  below no release until the head's next packet, of a later window, so after
-  the last window of a sounding that copy's packet waits for the next
-  sounding. The interface states this case; it is not changed.
 - The status handshake has the commit's cause in the other direction: a core
   reset lets the status word change while the ring may still see the request
   from before the reset, and a core reset shorter than a ring cycle can pass
@@ -208,7 +209,7 @@ Open items of the corrections:
 - The IDs stay 0x5C0D_0502 and 0x5C0D_0602, so software cannot tell a
   corrected copy from a release 1.3 one by the ID.
 - Neither level has had a `make signoff` of a clean checkout or a
-  `--release` run with the corrections; runs 026 and 027 were built stage by
+  `--release` run with the corrections; runs 028 and 029 were built stage by
   stage in the project's folder.
 - The model still refuses to write a window start before the reset notice
   has left (its stimulus rule), so the vectors do not reach the starts that

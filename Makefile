@@ -24,7 +24,7 @@ ODB_PYTHON = $(MEMORY) openroad -exit -no_init -threads $(NUM_THREADS) -python
 STAMP = python3 scripts/stamp.py
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all picture unit-picture spare-picture power-estimate power-groups hold-slacks hold-correlation wire-correlation clock-report clock-branches check-clock-branches-faults synth floorplan scan gplace place cts grt route eco final gds ci ci-flow check-stage check-floorplan check-floorplan-faults check-spares check-spares-faults early early-synth check-clock-skew memory-report macro-views clean FORCE
+.PHONY: all picture unit-picture spare-picture power-estimate power-groups hold-slacks hold-correlation wire-correlation clock-report clock-branches check-clock-branches-faults synth floorplan scan gplace place cts grt route eco clock-slew final gds ci ci-flow check-stage check-floorplan check-floorplan-faults check-spares check-spares-faults early early-synth check-clock-skew memory-report macro-views clean FORCE
 all: gds
 
 $(B)/kit/%.lib: $(LIB_DIR)/%.lib.gz
@@ -117,9 +117,32 @@ $(B)/8_eco.odb: $(B)/keys/eco
 	$(OPENROAD) -log $(B)/logs/8_eco.log flow/eco.tcl
 	$(OPENROAD) -log $(B)/logs/8_eco_apply.log flow/eco_apply.tcl
 
+# Clock nets over the slew target at TT are laid again by the metal-only ECO route, every other
+# wire held, with M2 and M3 nearly full to the global router so that the long runs go higher. A
+# build with no such net copies the database unchanged.
+CLOCK_SLEW_TARGET = 55
+CLOCK_SLEW = $(B)/clock_slew
+clock-slew: $(B)/8_clock.odb
+$(B)/keys/clock_slew: $(B)/8_eco.odb flow/common.tcl flow/wire_rc.tcl flow/clock_slew.tcl flow/metal_eco.tcl \
+    scripts/unroute_nets.py scripts/metal_eco_hold.py scripts/metal_eco_shapes.py scripts/metal_eco_splice.py $(SDC_FILES) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --value "target=$(CLOCK_SLEW_TARGET)"
+$(B)/8_clock.odb: $(B)/keys/clock_slew
+	rm -rf $(CLOCK_SLEW)
+	mkdir -p $(CLOCK_SLEW)
+	FLOW_CORNERS=tt CLOCK_SLEW_ODB=$(B)/8_eco.odb CLOCK_SLEW_DIR=$(CLOCK_SLEW) CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) \
+	  $(OPENROAD) -log $(B)/logs/8_1_clock_slew.log flow/clock_slew.tcl
+	@grep "^clock_slew:" $(B)/logs/8_1_clock_slew.log
+	if [ -s $(CLOCK_SLEW)/changed_nets.txt ]; then \
+	  $(ODB_PYTHON) -log $(B)/logs/8_2_clock_edit.log scripts/unroute_nets.py $(B)/8_eco.odb $(CLOCK_SLEW)/changed_nets.txt $(CLOCK_SLEW)/eco_edit.odb \
+	  && $(ODB_PYTHON) -log $(B)/logs/8_3_clock_hold.log scripts/metal_eco_hold.py $(CLOCK_SLEW)/eco_edit.odb $(CLOCK_SLEW)/changed_nets.txt $(CLOCK_SLEW)/scratch.def \
+	  && ECO_DIR=$(CLOCK_SLEW) ECO_LAYER_ADJUSTMENT="M2-M3 0.95" $(OPENROAD) -log $(B)/logs/8_4_clock_route.log flow/metal_eco.tcl \
+	  && $(ODB_PYTHON) -log $(B)/logs/8_5_clock_splice.log scripts/metal_eco_splice.py $(CLOCK_SLEW)/eco_edit.odb $(CLOCK_SLEW)/scratch_routed.odb \
+	       $(CLOCK_SLEW)/changed_nets.txt $@ $(CLOCK_SLEW)/spliced.def $(CLOCK_SLEW)/spliced.v; \
+	else cp $(B)/8_eco.odb $@; fi
+
 FINAL_VIEWS = $(B)/9_final.def $(B)/9_final.v $(B)/9_final.sdc $(B)/9_final.spef
 final: $(B)/9_final.odb $(FINAL_VIEWS)
-$(B)/keys/final: $(B)/8_eco.odb flow/common.tcl flow/wire_rc.tcl flow/final.tcl $(SDC_FILES) FORCE
+$(B)/keys/final: $(B)/8_clock.odb flow/common.tcl flow/wire_rc.tcl flow/final.tcl $(SDC_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(B)/9_final.odb: $(B)/keys/final
 	$(OPENROAD) -log $(B)/logs/9_final.log flow/final.tcl
@@ -139,7 +162,7 @@ $(B)/9_final.gds: $(B)/9_final.def scripts/stream_gds.py
 # the stages write changes. Synthesis is taken from the peak that Yosys logs itself.
 # make memory-report gathers them.
 STAGE_PRODUCTS = $(addprefix $(B)/,2_floorplan.odb 3_scan.odb 4_gplace.odb 5_place.odb 6_1_cts.odb 6_cts.odb \
-  7_1_grt.odb 7_route.odb 8_eco.odb 9_final.odb)
+  7_1_grt.odb 7_route.odb 8_eco.odb 8_clock.odb 9_final.odb)
 $(STAGE_PRODUCTS): private MEMORY = /usr/bin/time -a -o $(B)/logs/$(@F).mem -f "%e\t%M\t%x\t%C"
 $(STAGE_PRODUCTS): | $(B)/logs
 $(B)/logs:

@@ -1,6 +1,6 @@
 # Final database, DEF, netlist, constraints and extracted parasitics
 source flow/common.tcl
-load_stage $build/8_eco.odb
+load_stage $build/8_clock.odb
 set_propagated_clock [all_clocks]
 
 global_connect

@@ -23,7 +23,11 @@ if {[info exists ::env(ECO_MAX_ROUTING_LAYER)]} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer
 
 # The held wires take most of the capacity that the global router counts, so overflow is
-# allowed: the guides only steer the detailed router, which checks every shape.
+# allowed: the guides only steer the detailed router, which checks every shape. An ECO may also
+# take capacity from some layers, to keep a long wire off them but leave them for pin access.
+if {[info exists ::env(ECO_LAYER_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment {*}$::env(ECO_LAYER_ADJUSTMENT)
+}
 set start [clock milliseconds]
 global_route -allow_congestion -verbose
 puts [format "metal eco: global route %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]

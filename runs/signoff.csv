@@ -28,16 +28,16 @@ sounding_correlator_rev2,synth_cells,68700
 sounding_correlator_rev2,timed_endpoints,33576
 sounding_correlator_rev2,wire_length_um,489716
 sounding_correlator_u6,bench_throughput_msps,750
-sounding_correlator_u6,cell_area_um2,10569.5
+sounding_correlator_u6,cell_area_um2,10552.8
 sounding_correlator_u6,core_area_um2,44854.1
 sounding_correlator_u6,die_area_um2,45802.7
 sounding_correlator_u6,excepted_endpoints,1130
 sounding_correlator_u6,exceptions,11
-sounding_correlator_u6,hold_slack_ns,0.01511
+sounding_correlator_u6,hold_slack_ns,0.014977
 sounding_correlator_u6,max_delays_ns,0.941
 sounding_correlator_u6,period_ns,0.941
-sounding_correlator_u6,power_mw,42.7719
-sounding_correlator_u6,setup_slack_ns,0.028866
-sounding_correlator_u6,synth_cells,74777
+sounding_correlator_u6,power_mw,42.7862
+sounding_correlator_u6,setup_slack_ns,0.026768
+sounding_correlator_u6,synth_cells,74729
 sounding_correlator_u6,timed_endpoints,34998
-sounding_correlator_u6,wire_length_um,532253
+sounding_correlator_u6,wire_length_um,532807

@@ -231,11 +231,12 @@ def clock_path(net, depth=0):
 
 
 def port_behind(net, depth=0):
-    """The port that feeds a net through buffers."""
+    """The port that feeds a net through buffers. The derivative's scan enable reaches some spare
+    flops through 33 repeaters, so the bound only stops a loop."""
     for bterm in net.getBTerms():
         return bterm.getName()
     source = driver(net)
-    if source is None or depth > 30 or not re.match(r"(BUF|HB)", source.getInst().getMaster().getName()):
+    if source is None or depth > 200 or not re.match(r"(BUF|HB)", source.getInst().getMaster().getName()):
         return None
     return port_behind(source.getInst().findITerm("A").getNet(), depth + 1)
 

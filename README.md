@@ -32,8 +32,10 @@ Figures of revision 2 as corrected (level `sounding_correlator_rev2`), from run
 the project's folder from the flow inputs of commit 8923fab, SIGNOFF PASS on
 the `--record` run with its views committed, and the project checks
 (`make rev2-project-checks`). It is not a release run: no `make signoff` of a
-clean checkout has been run on it. Release 1.3's figures (run 022) are in its
-section.
+clean checkout has been run on it. The flow's clock stage, added after it,
+finds no clock net over its target on this database (`make
+rev2-clock-slew`), so a rebuild passes it unchanged. Release 1.3's figures
+(run 022) are in its section.
 
 | target (the specification's, or the project's where marked) | measured | run | met |
 |---|---|---|---|
@@ -81,38 +83,42 @@ flow runs in `build/u6/flow` with `flow/u6/config.mk`; every flow target of
 the block runs for it as `make u6-TARGET`. The design plan (Derivative with
 six MAC units), the interface and the integration notes describe it.
 
-Its current layout is run 027 (`runs/027-u6-corrected.rst`), with revision
-2's corrections (section "Revision 2, corrected"), built stage by stage in the
-project's folder from the flow inputs of commit 1b0eeb8, views committed from
-it: SIGNOFF PASS on `sounding_correlator_u6` with every check (30 passed,
-`rebuilt` 5 of 5, `faults` 8 of 8, on the `--record` run that wrote its rows
-of `runs/signoff.csv`). The first full pass was run 024
+Its current layout is run 029 (`runs/029-u6-lost-start.rst`), with revision
+2's six corrections (section "Revision 2, corrected"), built stage by stage in
+the project's folder from the flow inputs of commit 8923fab and the clock
+stage of the commit that lands it, views committed from it: SIGNOFF PASS on
+`sounding_correlator_u6` with every check (30 passed, `rebuilt` 5 of 5,
+`faults` 9 of 9, on the `--record` run that wrote its rows of
+`runs/signoff.csv`). Its first sign-off run failed the clock slew at TT
+(63.5 ps against 60 on five pins of one gated-clock net laid on M2 and M3),
+which the flow's new clock stage (`make clock-slew`, between the ECO and final
+stages) mends by rerouting such nets higher up. The first full pass was run 024
 (`runs/024-u6-first-pass.rst`; trial synthesis, outline, placement and global
 route in run 023, `runs/023-u6-trial.rst`).
 
-| figure | derivative, run 027 | run 024 | limit or goal |
+| figure | derivative, run 029 | run 024 | limit or goal |
 |---|---|---|---|
-| setup at SS, func / shift | +28.9 / +707.2 ps | +16.4 / +708.0 ps | at least 10 ps |
-| hold at FF / SS | +15.1 / +37.4 ps | +15.4 / +40.7 ps | at least 10 ps at FF |
+| setup at SS, func / shift | +26.8 / +707.0 ps | +16.4 / +708.0 ps | at least 10 ps |
+| hold at FF / SS | +15.0 / +18.0 ps | +15.4 / +40.7 ps | at least 10 ps at FF |
 | throughput, bench capacity run | 750 M/s | 750 M/s | at least 750 M/s |
-| power at TT, workload run | 42.77 mW (21.11 mW of it SRAM estimates) | 42.71 mW | none yet |
-| cell area | 10,569.5 um2 | 10,544.0 um2 | none yet |
-| placed and synthesized cells | 82,382 and 74,777 | 82,184 and 74,802 | about 82,000 planned |
+| power at TT, workload run | 42.79 mW (21.11 mW of it SRAM estimates) | 42.71 mW | none yet |
+| cell area | 10,552.8 um2 | 10,544.0 um2 | none yet |
+| placed and synthesized cells | 82,024 and 74,729 | 82,184 and 74,802 | about 82,000 planned |
 | die | 166.968 x 274.320 um, 45,802.7 um2; L of 39,382.0 um2 at 53.0% | the same | frozen with the RTL, none yet |
-| utilization of the L, final (project) | 56.60% (cells, taps and macros) | 56.54% | 52% to 58% |
-| clock insertion at SS / TT / FF (project) | 332.9 / 265.0 / 232.2 ps | 326.1 / 256.0 / 219.5 ps | at most 350 ps |
-| skew at the registers at SS (project) | 43.9 ps (sign-off's skew figure 40.7 ps) | 45.1 ps | at most 45 ps |
-| clock slew at TT | 59.3 ps | | at most 60 ps |
-| static IR drop | 1.550% (10.85 mV) | 1.553% | at most 2% |
+| utilization of the L, final (project) | 56.56% (cells, taps and macros) | 56.54% | 52% to 58% |
+| clock insertion at SS / TT / FF (project) | 326.5 / 256.7 / 221.4 ps | 326.1 / 256.0 / 219.5 ps | at most 350 ps |
+| skew at the registers at SS (project) | 42.0 ps | 45.1 ps | at most 45 ps |
+| clock slew at TT | 44.4 ps (63.5 ps before the clock stage) | | at most 60 ps |
+| static IR drop | 1.552% (10.9 mV) | 1.553% | at most 2% |
 | router markers, DRC | 0, 0 | 0, 0 | 0 |
 | lines, branches, mutants | 100%, 99.4%, 29 of 30 (survivor 26 as in the block) | the same | 90%, 90% |
-| detailed route peak memory | 27.84 GB at 8 threads | 28.0 GB | 48 GB machine |
+| detailed route peak memory | 27.96 GB at 8 threads | 28.0 GB | 48 GB machine |
 
 The RTL is frozen by the plan's rule (placed setup +4.2 ps at SS, within 5%
 of the period, with its two classes and their causes named in run 024;
 insertion 335.1 ps and skew 40.3 ps at global route in run 023), and so is the
-outline above. The corrections of run 026 changed its RTL after the freeze,
-each for a failing test. The derivative's limits have no outline, power or
+outline above. The corrections of runs 026 and 028 changed its RTL after the
+freeze, each for a failing test. The derivative's limits have no outline, power or
 area goal yet; they are to be added from these figures.
 
 How to build it: `make u6-tree`, `make u6-gds` (synthesis to GDS, about 60
@@ -123,10 +129,14 @@ then the derivative, one after another.
 Open items of the derivative:
 
 - The derivative's skew at the registers read 45.1 ps at SS in run 024, over
-  the project's 45 ps; run 027 reads 43.9 ps and its project check passes, so
-  its pending row is gone. The margin is 1.1 ps, and the clock slew at TT is
-  0.7 ps under its limit.
-- Runs 024 and 027 were built stage by stage in the project's folder, not by
+  the project's 45 ps; run 029 reads 42.0 ps and its project check passes.
+  The margin is 3.0 ps.
+- The clock stage lists nets from the flow's own extraction at TT against
+  55 ps; sign-off read the same 63.5 ps before it. After a stage is added
+  ahead of the final stage, the first `make u6-gds` stopped once without
+  streaming the GDS again (make had judged the DEF before the final stage
+  rewrote it); a second call streamed it.
+- Runs 024, 027 and 029 were built stage by stage in the project's folder, not by
   `make signoff` from a clean checkout. Run 025
   (`runs/025-signoff-three-levels.rst`), `make signoff` on a clean clone, gave
   SIGNOFF PASS on release 1.2 (30 checks) and on revision 2 as release 1.3's
@@ -134,7 +144,7 @@ Open items of the derivative:
   first complete `make signoff` of three levels (review row D2) is still to
   come.
 - The derivative's limits carry no outline, power or cell-area goal yet; run
-  027 gives 45,802.7 um2, 42.77 mW and 10,569.5 um2 to set them from.
+  029 gives 45,802.7 um2, 42.79 mW and 10,552.8 um2 to set them from.
 - The derivative's bench and vectors are not locked; its bench is release 1.2's
   with `eco/rev2.patch` and three changed lines, and its vectors are made at
   build time by the tree's model.
@@ -186,15 +196,15 @@ constraints (`make rev2-gds`, build/rev2/flow). Runs 026 and 027 laid out the
 first five; runs 028 and 029 carry all six. Release 1.2, whose tree and
 bench are locked, keeps the faults; it stays a level of its own.
 
-| figure | revision 2, run 026 | release 1.3, run 022 | derivative, run 027 |
+| figure | revision 2, run 028 | release 1.3, run 022 | derivative, run 029 |
 |---|---|---|---|
 | layout | full, the block's flow settings | release 1.2's with a metal-only ECO | full, the derivative's settings |
-| setup at SS / hold at FF | +23.0 / +16.1 ps | +15.2 / +18.6 ps | +28.9 / +15.1 ps |
-| power at TT | 40.65 mW | 40.51 mW | 42.77 mW |
-| cell area | 9,851.8 um2 | 9,846.4 um2 | 10,569.5 um2 |
-| bench, planted faults | 16 of 16, 10 of 10 | 16 of 16, 5 of 5 | 16 of 16, 8 of 8 |
+| setup at SS / hold at FF | +20.5 / +16.0 ps | +15.2 / +18.6 ps | +26.8 / +15.0 ps |
+| power at TT | 40.67 mW | 40.51 mW | 42.79 mW |
+| cell area | 9,850.8 um2 | 9,846.4 um2 | 10,552.8 um2 |
+| bench, planted faults | 16 of 16, 11 of 11 | 16 of 16, 5 of 5 | 16 of 16, 9 of 9 |
 | verdict | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 30 checks |
-| project checks | 21 passed | 21 passed | 21 passed |
+| project checks | 21 passed | 21 passed | 20 passed; spares passed alone once its trace bound was raised |
 
 Open items of the corrections:
 
@@ -552,6 +562,14 @@ Done:
   derivative again (run 027), both SIGNOFF PASS; revision 2's planted faults
   back in CI; the interface's gaps and false sentences closed.
 
+- A start lost above no longer leaves the copies below without a release: a
+  start that finds four packets owed takes the place of the newest owed
+  `dropped` or `not_configured` packet, in both levels, with bench cases and a planted fault; revision 2
+  laid out again (run 028) and the derivative (run 029, with a new flow stage
+  that reroutes a clock net over the slew target higher up), both SIGNOFF
+  PASS. The interface states from which `timing_in` edge a start counts after
+  a core reset.
+
 Open: the items under "Derivative sounding_correlator_u6", "Revision 2,
 corrected", "Release 1.3" and "Release 1.2" above.
 
@@ -605,6 +623,7 @@ the design off.
     make rev2-gds                # revision 2 from synthesis to GDS in build/rev2/flow (any flow target: make rev2-TARGET)
     make rev2-views              # revision 2's views (build/rev2/flow/views)
     make rev2-signoff            # revision 2's sign-off (signoff/sounding_correlator_rev2.toml) and its project checks
+    make clock-slew              # the stage between the ECO and final stages: clock nets over 55 ps at TT rerouted higher (u6-clock-slew, rev2-clock-slew)
     python3 -m pytest tests/test_model.py
     tests/column/run.sh          # four copies in a column
 

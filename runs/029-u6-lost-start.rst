@@ -7,8 +7,8 @@ change of the owed-packet queue (run record 028), which it takes from
 project's folder from the flow inputs of commit 8923fab: ``make u6-grt
 NUM_THREADS=4`` beside revision 2's flow, then ``make u6-gds NUM_THREADS=8``
 once revision 2's detailed route had finished. The first sign-off run failed
-``clocks``; the new flow stage ``8_clock`` (below) then ran on the routed
-database by ``make u6-gds NUM_THREADS=8``. Views by ``make u6-views
+``clocks``; the new flow stage ``8_clock`` (below, flow inputs of commit
+b3ac78e) then ran on the routed database by ``make u6-gds NUM_THREADS=8``. Views by ``make u6-views
 VIEWS_RUN=029``, committed as ``views/u6`` before the sign-off run, which was
 ``make u6-signoff-run SIGNOFF_ARGS=--record NUM_THREADS=6``.
 

@@ -28,4 +28,4 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,commit or tr
 026-rev2-corrected,signoff,23.0,0.0,+16.1 (FF),0,0,21336,1b0eeb8 flow inputs (views/rev2 and runs/signoff.csv rows committed from it); revision 2 with the five corrections of its port faults laid out in full by the block's flow settings (no longer an ECO); SIGNOFF PASS 30 checks on the --record run; 40.65 mW; 9851.8 um2 of cells; 76228 placed cells; IR 1.355%; route peak 26.74 GB; bench 16 of 16 and faults 10 of 10
 027-u6-corrected,signoff,28.9,0.0,+15.1 (FF),0,0,22290,1b0eeb8 flow inputs (views/u6 and runs/signoff.csv rows committed from it); the derivative laid out again with revision 2's five corrections; SIGNOFF PASS 30 checks on the --record run; 42.77 mW; 10569.5 um2 of cells; 82382 placed cells; IR 1.550%; clock slew 59.3 ps at TT; skew 43.9 ps at SS (project check passes); route peak 27.84 GB; faults 8 of 8
 028-rev2-lost-start,signoff,20.5,0.0,+16.0 (FF),0,0,21335,8923fab flow inputs (views/rev2 and runs/signoff.csv rows committed from it); revision 2 with the start that finds four packets owed taking the newest dropped or not_configured packet's place, laid out in full; SIGNOFF PASS 30 checks on the --record run; 40.67 mW; 9850.8 um2 of cells; 76140 placed cells; IR 1.347%; route peak 26.57 GB; bench 16 of 16 and faults 11 of 11; 21 project checks
-029-u6-lost-start,signoff,26.8,0.0,+15.0 (FF),0,0,22274,8923fab flow inputs with the clock stage of the landing commit (views/u6 and runs/signoff.csv rows committed from it); the derivative with revision 2's six corrections; first sign-off run failed clocks (63.5 ps slew at TT on one gated-clock net on M2 and M3); the new clock stage rerouted that net higher (44.4 ps); SIGNOFF PASS 30 checks on the --record run; 42.79 mW; 10552.8 um2 of cells; 82024 placed cells; IR 1.552%; route peak 27.96 GB; faults 9 of 9
+029-u6-lost-start,signoff,26.8,0.0,+15.0 (FF),0,0,22274,8923fab flow inputs with the clock stage of b3ac78e (views/u6 and runs/signoff.csv rows committed from it); the derivative with revision 2's six corrections; first sign-off run failed clocks (63.5 ps slew at TT on one gated-clock net on M2 and M3); the new clock stage rerouted that net higher (44.4 ps); SIGNOFF PASS 30 checks on the --record run; 42.79 mW; 10552.8 um2 of cells; 82024 placed cells; IR 1.552%; route peak 27.96 GB; faults 9 of 9

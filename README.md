@@ -85,8 +85,8 @@ six MAC units), the interface and the integration notes describe it.
 
 Its current layout is run 029 (`runs/029-u6-lost-start.rst`), with revision
 2's six corrections (section "Revision 2, corrected"), built stage by stage in
-the project's folder from the flow inputs of commit 8923fab and the clock
-stage of the commit that lands it, views committed from it: SIGNOFF PASS on
+the project's folder from the flow inputs of commit 8923fab, its clock stage
+from those of commit b3ac78e, views committed from it: SIGNOFF PASS on
 `sounding_correlator_u6` with every check (30 passed, `rebuilt` 5 of 5,
 `faults` 9 of 9, on the `--record` run that wrote its rows of
 `runs/signoff.csv`). Its first sign-off run failed the clock slew at TT
@@ -601,7 +601,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, and the `signoff`
 command, which is the project's sign-off. Only its verdict SIGNOFF PASS signs
 the design off.
 
-    bash .ci/run                 # the test command: lock, model, benches of the three levels, revision 2's planted faults, early sign-off of release 1.2 and revision 2 on their netlists, the derivative's flow to global placement with its floorplan, spare, broadcast, SLVT and scan checks and early sign-off, its coverage, mutants and faults (23 minutes on commit 4d4d612)
+    bash .ci/run                 # the test command: lock, model, benches of the three levels, revision 2's planted faults, early sign-off of release 1.2 and revision 2 on their netlists, the derivative's flow to global placement with its floorplan, spare, broadcast, SLVT and scan checks and early sign-off, its coverage, mutants and faults (28 minutes on commit b3ac78e)
     make gds                     # synthesis to the final database and GDS (build/flow), about 49 minutes on 8 threads (run 020)
     make views                   # GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order
     make check-column-layout     # four copies of the final GDS stamped in a column

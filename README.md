@@ -208,6 +208,9 @@ bench are locked, keeps the faults; it stays a level of its own.
 
 Open items of the corrections:
 
+- A start that finds four packets owed now loses an older `dropped` or
+  `not_configured` packet, so the gap a host sees is at that older window.
+  The bench counts the headers that carry `lost`, not which one does.
 - The status handshake has the commit's cause in the other direction: a core
   reset lets the status word change while the ring may still see the request
   from before the reset, and a core reset shorter than a ring cycle can pass

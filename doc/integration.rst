@@ -771,7 +771,7 @@ Revision 2
 ----------
 
 Revision 2 of the function reads ID 0x5C0D_0502, gives STATUS bit 4
-``window_missed`` and corrects four behaviours of revision 1 (interface
+``window_missed`` and corrects five behaviours of revision 1 (interface
 document, Registers). It is laid out by the block's own flow settings, so its
 outline, pins, pin order, power grid and abstract are release 1.2's and the
 chip's floorplan, column and power grid take it unchanged. The chip takes its
@@ -785,7 +785,7 @@ revision 1, 0x02 for revision 2. Revision 1 reads 0 in STATUS bit 4, so a
 controller that reads the bit must check the ID first. A column should hold
 one revision: a revision 2 copy below a revision 1 copy still waits for a
 later window where the copy above ignored a start while its reset notice
-waited.
+waited, or lost one with four packets owed.
 
 Rebuilding and checking
 -----------------------

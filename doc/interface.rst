@@ -561,12 +561,14 @@ reset until the core has taken a configuration, and ``configured`` is its
 inverse.
 
 Revision 2 of the function differs from revision 1 in the ID value and in STATUS bit 4, and
-it corrects four behaviours of revision 1: an upstream packet that passes just before the copy
-sees a start now releases the copy's packet for it (Results chain), window starts that come
-while the reset notice waits are answered, a window that ends in the cycle after its start, or
-whose only joining channel joins in the cycle of the end, gets the right ``empty`` flag, and a
+it corrects five behaviours of revision 1: an upstream packet that passes just before the copy
+sees a start now releases the copy's packet for it (Results chain); window starts that come
+while the reset notice waits are answered; a window that ends in the cycle after its start, or
+whose only joining channel joins in the cycle of the end, gets the right ``empty`` flag; a
 commit met by a ring reset never leaves the core with a set that nobody committed (Requests
-that meet). Ports, pins, packets, the timing broadcast and the throughput are the same. A
+that meet); and a window start that finds four packets owed takes the place of the newest owed
+``dropped`` or ``not_configured`` packet, so the copy below always gets a release (Windows).
+Ports, pins, packets, the timing broadcast and the throughput are the same. A
 controller tells the revisions apart by ID bits 7:0.
 
 ``window_missed`` (revision 2) becomes 1 when the core answers a window start with a

@@ -571,7 +571,9 @@ Done:
   laid out again (run 028) and the derivative (run 029, with a new flow stage
   that reroutes a clock net over the slew target higher up), both SIGNOFF
   PASS. The interface states from which `timing_in` edge a start counts after
-  a core reset.
+  a core reset. The interface's list of what revision 2 corrects, and the
+  integration notes, name the four-owed rule as the fifth correction seen at
+  the ports.
 
 Open: the items under "Derivative sounding_correlator_u6", "Revision 2,
 corrected", "Release 1.3" and "Release 1.2" above.
